@@ -1,0 +1,23 @@
+// ==================================================================
+// agg_sram_bitmap.sv : fakeram_256x64 wrapper for subscriber bitmaps
+// ==================================================================
+
+module agg_sram_bitmap (
+  input  logic           clk,
+  input  logic           enable,
+  input  logic           write,
+  input  logic [7:0]     address,
+  input  logic [63:0]    write_data,
+  output logic [63:0]    read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
