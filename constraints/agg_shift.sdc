@@ -1,0 +1,16 @@
+# ==================================================================
+# agg_shift.sdc : push aggregator scan shift mode
+# ==================================================================
+
+set clk_period     5000
+set tmo_clk_period 5000
+set scan_enable    1
+
+# The flow reads a copy of this file from its results folder, so the
+# shared part is then found beside the flow's configuration.
+set common [file join [file dirname [file normalize [info script]]] agg_common.sdc]
+if {![file exists $common] && [info exists ::env(DESIGN_CONFIG)]} {
+  set project [file dirname [file dirname [file normalize $::env(DESIGN_CONFIG)]]]
+  set common [file join $project constraints agg_common.sdc]
+}
+source $common
