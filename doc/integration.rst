@@ -1,0 +1,122 @@
+.. ==================================================================
+.. integration.rst : placing the push aggregator in the NIC top
+.. ==================================================================
+
+===============================
+Push aggregator integration
+===============================
+
+1. Block
+========
+
+``agg_top`` is delivered as a hardened block for the NIC top, which places it once for each
+100G port. It is closed flat at 1.0 GHz on ASAP7 and holds ten SRAM macros. The ports, their
+edges and their behaviour are given in section 1 (Ports) of the interface specification
+(doc/interface.rst). Both streams are AXI4-Stream on ``clk``, with the receive parser abutting
+the west edge and the transmit scheduler across the die from the east edge.
+
+2. Port timing
+==============
+
+The budgets below are the block's locked limits in mode ``func``. Delays count from the mean
+arrival of ``clk`` at the block's own registers, and every minimum delay is 0.
+
+================================================================  ====  ==========  ===================  =======
+Ports                                                             Dir   Delay (ps)  Driver               Load
+================================================================  ====  ==========  ===================  =======
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``             in    400         BUFx2_ASAP7_75t_R
+``s_axis_tready``                                                 out   400                              4 fF
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,            out   500                              10 fF
+``m_axis_tdest``, ``m_axis_tuser``
+``m_axis_tready``                                                 in    500         BUFx2_ASAP7_75t_R
+================================================================  ====  ==========  ===================  =======
+
+An input delay is the time the top may take from its launching register to the block's pin,
+and an output delay the time it may take from the pin to its capturing register, setup
+included. The parser therefore has 400 ps to deliver a beat and 400 ps to take
+``s_axis_tready``, and the scheduler 500 ps in each direction. The block registers every
+ingress input at the pin and drives every egress output from a register, as derived in section
+7.1 (Setup and ports) of the plan (doc/plan.rst). A weaker driver or a larger load than above
+is outside what the block was timed for. Top-level timing uses the block's Liberty view, whose
+arcs are measured from the ``clk`` pin and so include the block's own clock insertion delay.
+
+3. Clocks
+=========
+
+``clk`` is 1.0 GHz and ``tmo_clk`` 100 MHz, with no phase relation between them. In scan shift
+(``scan_en`` = 1) both run at 200 MHz. The block was closed with 30 ps of setup and 8 ps of
+hold uncertainty on both clocks, which must cover the jitter of the top's clocks at the
+block's pins. The block has no generated clocks. It crosses the tick level from ``tmo_clk`` to
+``clk`` itself, so the top needs no synchronizer.
+
+4. Resets
+=========
+
+``rst_n`` is the ARESETn of both streams. The receive parser and the transmit scheduler must
+be reset by the same ``rst_n`` as the block, so that both streams restart on a packet
+boundary. A parser that kept running would present a data beat as a header. ``tmo_rst_n``
+resets only the timeout reference domain and may be asserted alone. Both resets are asserted
+asynchronously and released through the block's own synchronizers, so the top needs no reset
+timing beyond the minimum lengths of section 7 (Resets) of the interface specification (16
+``clk`` and 4 ``tmo_clk`` cycles). After ``rst_n`` is released, ``s_axis_tready`` stays low
+until the block's memories are initialized.
+
+5. Scan
+=======
+
+``scan_en`` is held at 0 in functional mode and at 1 for shift, and is never switched within a
+mode. There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on ``tmo_clk``, and
+``scan_in[i]`` feeds chain i, which ends at ``scan_out[i]``. The scan flops have only a QN
+output, so data is inverted at every flop of a chain and the pattern generator must take the
+chain lengths from the stitched netlist. In shift mode each scan port has a fifth of the
+period on each side (1 ns at 200 MHz).
+
+6. Physical
+===========
+
+6.1 Routing layers and the M7 reservation
+-----------------------------------------
+
+The block routes its signals on M1 to M7. M8 and M9 carry only its power mesh, so the top
+routes no signals over the block on M8 or M9. One third of the M7 tracks over the block are
+left free of every block shape for the top's host-to-MAC buses. M7 is vertical, with track k
+at x = 0.016 + 0.064k um from the block's die origin. The reserved tracks are k = 2 mod 3,
+with centrelines at x = 0.144 + 0.192m um. Over the block the top's signals use these tracks
+only. The LEF view must obstruct M7 only where the block has shapes, so that the reserved
+tracks stay open to the top's router.
+
+Placed in R0 or MX with its die origin at x = X in the top, the block has its reserved
+centrelines at x = X + 0.144 + 0.192m um. X must be a multiple of the M7 pitch (0.064 um) for
+the block's tracks to coincide with the top's. In MY or R180 the block is mirrored in x, and
+the reserved centrelines lie at x = X + D - 0.144 - 0.192m um, where D is the die width.
+
+6.2 Power
+---------
+
+The block's supply pins are its M9 straps, VDD and VSS, to which the top's grid connects. The
+block holds its own static IR drop within 2.5% of the supply at SS (15.75 mV at 0.63 V) on
+each rail, measured from its M9 pins. In the NIC the top's drop to those pins adds to the
+block's own, so the chip's limit has to be divided between the levels. If the chip's limit is
+also 2.5%, the block's share must be reduced before the top grid is planned. The macros draw
+27 mW at full rate, an estimate from the locked per-macro figures.
+
+7. Hand-off views
+=================
+
+The Makefile builds the views below from the final database.
+
+==========  =============================================================================
+View        Content
+==========  =============================================================================
+GDS         layout of the block, with the kit's standard cells merged
+LEF         abstract with pins, M9 supply pins and obstructions
+Liberty     timing model of the block, one file for each corner
+netlist     final Verilog netlist, scan chains included
+SPEF        parasitics of the routed block extracted by OpenRCX
+SDC         constraints/agg_func.sdc and constraints/agg_shift.sdc, with agg_common.sdc
+==========  =============================================================================
+
+Each timing view is written in its own session with exactly one corner loaded, so that no view
+mixes the delays or parasitics of two corners. The kit provides no layout for its fake SRAMs,
+so the GDS does not contain their contents. The SRAMs also have a typical view only, derated
+by 10% at the slow and fast corners, so every SRAM arc in the Liberty views is an estimate.

@@ -1,0 +1,391 @@
+.. ==================================================================
+.. plan.rst : push aggregator architecture, floorplan and budgets
+.. ==================================================================
+
+=====================
+Push aggregator plan
+=====================
+
+1. Design overview
+==================
+
+The push aggregator ``agg_top`` is one of the four parameter-server aggregators of the
+recommendation-training NIC, one for each 100G port. It is built flat on ASAP7 as level ``agg``
+and closes at 1.0 GHz with about 50,000 standard cells and ten SRAM macros. Ports, packets,
+registers, arithmetic and resets are specified in the interface specification
+(doc/interface.rst).
+
+A push is hashed to one of 128 slots in the key directory. Each of its eight data beats is
+converted to FP32 and added, lane by lane, into the slot's partial sum, which is kept in four
+banks with beat j in bank j mod 4. When the push count reaches the worker count, the sum is
+rounded to BF16 and sent once for every set bit of the group's subscriber bitmap. With eight
+adder lanes (``LANES`` = 8) the block accepts one ingress beat every cycle, which is one push
+every 9 cycles.
+
+2. Units
+========
+
+The units are listed below with their instances in ``agg_top``. Every unit is at full size from
+the first synthesis, and the cell counts are estimates.
+
+========================  ==========================  ==========================================================  ======
+Unit                      Instance                    Function                                                    Cells
+========================  ==========================  ==========================================================  ======
+ingress                   ``u_ingress``               skid register, framing, decode, hash, flush-row insertion   1,500
+directory                 ``u_directory``             SRAM port, hit, allocation, collision, count, completion    2,000
+timeout                   ``u_timeout``               tick prescaler and synchronizer, tick counter, scanner      1,000
+bank port (four)          ``g_bank[k].u_bank_port``   request and read-data registers, write buffer, SRAM pair    6,000
+hazard tracker            ``u_tracker``               in-flight table, operand select, collision bypass           2,500
+adder array               ``u_array``                 ``LANES`` BF16-into-FP32 lanes, three stages                21,000
+rounding and row buffer   ``u_multicast``             FP32 to BF16 rounding, three row entries                    10,000
+multicast replicator      ``u_multicast``             bitmap SRAM port, next-set-bit search, copy sequencing      2,000
+egress                    ``u_multicast``             header build, output register stage, status reply           1,500
+configuration and status  ``u_config``                registers and event counters                                1,000
+scan and clock gates                                  scan flops, clock gates, setup repair                       2,500
+hold repair                                           SRAM inputs at FF, scan shift paths                         3,500
+total                                                                                                             54,500
+========================  ==========================  ==========================================================  ======
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+A data beat passes through the stages below. Edge e0 is the edge at which the bank SRAM samples
+the read address, and each edge loads the stage's register.
+
+=========  ==========  ======================================================================
+Stage      Edge        Register loaded
+=========  ==========  ======================================================================
+IG         e-2         ingress skid register at the west pins
+RD         e-1         bank read request in the bank's channel, address {slot, beat[2]}
+BR         e0          bank SRAM samples the address
+RQ         e1          SRAM read data in the bank's channel
+OS         e2          operand select at the array, one bank's RQ or FP32 -0 (0x80000000)
+A1 to A3   e3 to e5    FP32 addition in three stages
+WB         e6          sum, sent to the bank channels and to rounding
+BW         e7 or e8    SRAM write, at e8 from the write buffer when a read holds the port
+=========  ==========  ======================================================================
+
+A bank word is read at e0 and written at e7, a loop of 7 cycles that includes the SRAM read and
+the registered read data. When a read holds the single port at e7, the write waits in the write
+buffer and lands at e8. The loop is therefore at most 8 cycles against the limit of 9, which
+leaves one stage for a transport register. Reads of one bank are at least 4 cycles apart,
+because beat j always goes to bank j mod 4, so a write is deferred at most once.
+
+3.2 Operand select
+------------------
+
+A push occupies at least 9 ingress cycles, short pushes being padded. A bank word, which belongs
+to one slot and one beat, is therefore read again no earlier than 9 cycles after its previous
+read, while the write from that read lands 7 or 8 cycles after it. The write is at least one
+cycle ahead of the next read, and the SRAM itself passes the sum to the next push of a hot row.
+A forwarded-sum input could never be selected and is not built (review finding R5). The operand
+select has five inputs: the RQ register of each bank and FP32 -0 for the first push of a round.
+With ``LANES`` = 4 the spacing doubles to 18 cycles.
+
+The hazard tracker holds the slot, beat and new-round flag of every beat between RD and BW. It
+drives the operand select, suppresses the bank writes of a collision, and asserts that no word
+is read while a write to it is pending, which the pipeline model of 8.1 also checks. A loop
+lengthened to 9 cycles would need a forwarded input from the write buffer, ranked below the
+new-round zero.
+
+3.3 Directory and row buffer
+----------------------------
+
+The directory entry of a push is read at its header and written back at most 4 cycles later.
+Only push and flush-row headers use the directory, at least 9 cycles apart, so each reads the
+count left by the one before without a bypass. The timeout scanner reads in idle directory
+cycles, and an entry that it reads just before a write-back may be stale, which is harmless
+because a flush row checks expiry again at its own access.
+
+A push that neither completes nor collides releases its row buffer entry about 3 cycles after
+its header. An entry that holds a row of S copies is held for about 17 + 9S cycles from its
+header (an estimate), because the first copy starts once the header and first rounded beat are
+in the entry and each copy takes nine beats.
+
+Section 3.6 (Row buffer) of the interface specification states that the ingress is sustained
+when consecutive completions are at least 9S cycles apart. At a header the two latest completed
+rows are then at least 9S and 18S cycles old, and any older row has been released, since 17 + 9S
+< 27S for every S of 1 or more. At most two entries are held and the third is free, where two
+entries would starve the ingress (review finding R1). For S = 1 the margin on this estimate is
+one cycle, which the workload at W = S = 1 checks.
+
+Completions closer than 9S cycles queue on the egress, which carries S times the ingress data,
+and the ingress waits until all but two rows have drained. A whole pass completes at once when
+every worker pushes the rows in the same key order, so the sustained workload uses the staggered
+order of section 8.1 (Sustained workload order) of the interface specification, which completes
+one row in every W pushes and meets the bound whenever S is at most W.
+
+4. Memories
+===========
+
+The ten macros are the kit's fake SRAMs, each behind its own wrapper. All are single-ported with
+one clock and have their signal pins on one edge, on M4.
+
+==================  =====  ===============  =============  ===========================================================
+Use                 Count  Kit macro        Size (um)      Organisation
+==================  =====  ===============  =============  ===========================================================
+key directory       1      fakeram7_128x64  16.72 x 21.60  one 64-bit entry a slot (valid, key, count, group, stamp)
+partial-sum banks   8      fakeram_256x128  16.72 x 84.00  bank k is a lo and hi pair, 256 words of 256 bits, word
+                                                           {slot, beat[2]} for beats k and k + 4, lanes 0 to 3 in lo
+subscriber bitmaps  1      fakeram_256x64   16.72 x 42.00  one 64-bit bitmap for each of 256 groups
+==================  =====  ===============  =============  ===========================================================
+
+Read data is valid on the cycle after a read and is used only then. A write replaces the
+addressed word, and a read returns the word as it was before the edge. The initialization sweep
+of section 7.1 (Core reset) of the interface specification writes the directory and the bitmap
+SRAM in parallel. The banks are not cleared, because the first push of a round adds into -0 and
+never uses the stored sum.
+
+The kit provides only a black box for ``fakeram7_128x64``, and its models of the other two
+macros OR the write data into the stored word. The project therefore has its own behavioural
+models of all three in tb/macros, with the kit's module and pin names. The macros' Liberty is
+typical only, with a clock-to-output of 218 ps and a setup and hold of 50 ps on every input,
+used at every corner with a 10% derate. Figures that rest on it (SRAM path slack, hold at FF,
+macro power) are estimates.
+
+5. Clocks, resets and test
+==========================
+
+5.1 Clocks
+----------
+
+``clk`` has a period of 1.0 ns in mode ``func`` and 5.0 ns in mode ``shift``, and clocks every
+register except the tick prescaler. ``tmo_clk`` has 10.0 ns in ``func`` and 5.0 ns in ``shift``,
+and is asynchronous to ``clk``. Both carry 30 ps of setup and 8 ps of hold uncertainty.
+
+The tick level of section 6 (Clocks and timeout ticks) of the interface specification is high
+for 500 ns and low for 500 ns. Each state lasts 500 ``clk`` cycles, so the two-flop synchronizer
+``agg_sync2`` cannot miss an edge and no handshake is needed. A reset of ``tmo_clk`` alone
+clears the level, which can delay a tick but never add one (review finding R9). The SDC bounds
+the crossing by a maximum delay with no hold check.
+
+5.2 Resets
+----------
+
+Each domain has a reset synchronizer (``u_reset_core``, ``u_reset_tmo``) that asserts
+asynchronously and releases on the second edge of its clock. Its two flops are the only ones
+with an asynchronous reset. Other registers take the synchronized reset synchronously, because
+the ASAP7 scan flops have no reset pin, and data registers that need no reset have none. The
+core synchronizer's output also forces ``s_axis_tready`` and ``m_axis_tvalid`` low. ``rst_n`` is
+the ARESETn of both streams, so the receive parser and the transmit scheduler are reset with the
+block (review finding R2).
+
+The minimum lengths of section 7 (Resets) of the interface specification are 16 ``clk`` and 4
+``tmo_clk`` cycles. A synchronizer output falls as soon as its input does, and every register
+with a reset clears at the first edge at which that level meets setup, the second at the latest.
+The valid flags of all stages clear together, so no pipeline needs draining, and the forced
+outputs hold both streams idle from the start. Two edges are needed in each domain, so 16 cycles
+leave a wide margin and 4 a margin of two.
+
+5.3 Scan
+--------
+
+Every flop except the four reset-synchronizer flops is on a scan chain, and no chain crosses
+clocks. Chains 0 to 14 hold the ``clk`` flops, stitched by location with balanced lengths, and
+chain 15 holds the tick prescaler on ``tmo_clk``. After global placement an odb script replaces
+them with ``SDFHx*`` scan flops and stitches the chains. The ASAP7 ``SDFH`` has only a QN
+output, so the data is inverted at every flop, and the scan shift simulation allows for it.
+Clock gates are ``ICGx*`` cells behind ``agg_clock_gate``, with SE driven by ``scan_en``, on the
+row buffer entries, the adder pipeline registers and the configuration registers.
+
+6. Floorplan
+============
+
+6.1 Outline and macros
+----------------------
+
+The core is about 156 um wide and 235 um high, near 1.5:1, with the long edges on the west and
+east where the streams enter and leave. Its area follows from the estimate of 7.3 at 54%
+utilisation, macros included. Two bank tiers of 84 um leave a middle band of about 67 um.
+Across, two bank pairs of 53.4 um (16.72 + 20 + 16.72) and a central gap of 20 um take 127 um,
+and the east margin 25 um, leaving about 4 um at the west edge.
+
+The bank pairs form two tiers, so that the four read-data columns meet the adder array from
+north and south. Banks 0 and 1 lie flush with the north edge, banks 2 and 3 with the south edge,
+banks 0 and 2 to the west. The two SRAMs of a pair face each other across a channel of about
+20 um. The kit macro has its signal pins on its west edge, ``rd_out`` in the lowest 37 um and
+the clock at the top, and the orientations below bring the read pins of both tiers next to the
+band (review finding R10).
+
+==========  =======  ===============  ===============  ===================================
+Tier        Banks    West macro (lo)  East macro (hi)  Read-data pins
+==========  =======  ===============  ===============  ===================================
+north       0, 1     MY               R0               lower end, next to the band
+south       2, 3     R180             MX               upper end, next to the band
+==========  =======  ===============  ===============  ===================================
+
+With R0 and MY the south tier's read pins would lie 47 to 84 um from the band, adding about 25
+mm of wire to the busiest buses. The directory SRAM sits at the west end of the band in MY and
+the bitmap SRAM at the east end in R0, so that both face the data path. Halos are about 2 um,
+because the platform's default of 10 um would leave no rows in a 20 um channel. A channel then
+keeps about 16 um (59 rows) for its bank's request, read-data and write-buffer registers. The
+central gap of each tier carries clock, reset and scan from the south edge and holds their
+buffers, and the array may extend into it.
+
+6.2 Regions and pins
+--------------------
+
+The middle band carries the data path from west to east: ingress, hash and directory control,
+then the operand select and adder array between the bank channels, then rounding, the replicator
+and egress. The tiers are moved west to leave an east margin of about 25 um beside banks 1 and
+3, which holds the row buffer next to the egress pins. Without it the band would be filled to
+over 70% at its centre and east (review finding R11). The floorplan check limits the density of
+each region.
+
+The 131 ingress pins are on the west edge and the 140 egress pins on the east edge, both within
+the span of the middle band. The 37 clock, reset and scan pins are on the south edge in the
+central gap. Macros, pins and regions are placed by scripts that find their objects by query.
+
+6.3 Layers and power grid
+-------------------------
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, whose M9 straps are the block's
+supply pins. M7 is vertical, with track k at x = 0.016 + 0.064k um from the die origin. Every
+third track, k = 2 mod 3 with centrelines at x = 0.144 + 0.192m um, is reserved for the NIC's
+host-to-MAC buses and blocked for the router by the technology set-up. This takes about 810 of
+the 2,440 M7 tracks over the block.
+
+The grid runs from the M1 and M2 rails through straps on the lower layers to the M8 and M9 mesh,
+and reaches the SRAMs' M4 supply pins from above. The grid generator ignores routing blockages,
+so every M7 shape of the grid (via landings and any strap) is drawn at minimum width on free
+tracks only (review finding R3). A check of the final layout fails on any block shape on M7 that
+overlaps a reserved track.
+
+7. Budgets
+==========
+
+7.1 Setup and ports
+-------------------
+
+The budget of one register stage at SS, 0.63 V, 100 C is derived below.
+
+===================================================  =========
+Item                                                 ns
+===================================================  =========
+clock period                                         1.000
+setup uncertainty                                    -0.030
+OCV, 5% of the remaining 0.970                       -0.049
+flop clock-to-output and setup, about                -0.100
+logic and wire in one stage                          0.821
+===================================================  =========
+
+The FP32 addition is therefore split into three stages of about 0.8 ns. An ingress input has
+0.6 ns after its input delay of 0.4 ns, and 0.57 ns after the uncertainty, so the ingress skid
+register takes the port with no logic in front of it, and ``s_axis_tready`` leaves a register
+through the reset gate alone. An egress output has 0.5 ns after its output delay of 0.5 ns, so
+it is driven straight from the egress output registers, and ``m_axis_tready`` feeds only the
+egress output stage.
+
+7.2 Hold
+--------
+
+The SRAM Liberty gives every input a hold time of 50 ps, which applies unchanged at FF. With
+8 ps of hold uncertainty an input needs its data to change no earlier than 58 ps after the SRAM
+clock, and a launch from a register arrives at about 35 ps, 23 ps short with a balanced clock.
+There are 1,251 such inputs (138 on each bank macro, 73 on the directory and 74 on the bitmap
+SRAM), too many to repair with buffers. The SRAM clock pins are therefore driven from their own
+leaf buffers, added after the clock tree is built, so that they arrive about 35 ps ahead of the
+launching registers, which leaves a hold margin of about 12 ps (review finding R4). The paths
+into the SRAMs lose those 35 ps of setup, which the read request path (over 0.5 ns of slack) and
+the write path (about 0.45 ns) absorb. The remaining hold repair, with shift-mode hold on the
+chains, is budgeted at 3,500 cells. All these figures are estimates.
+
+7.3 Area and power
+------------------
+
+About 9,000 scan flops at 0.36 um2 take 3,240 um2, the other cells about 4,000 um2 and the
+macros 12,300 um2 (8 x 1,404.5 + 361.2 + 702.2), 19,540 um2 in all. At 54% this needs about
+36,200 um2 of core, and the outline of 156 x 235 um (36,660 um2) holds the estimate at about
+53%.
+
+Static IR drop is held within 2.5% of 0.63 V, which is 15.75 mV, on VDD and on VSS separately at
+SS. The analysis takes the macros at full rate from the locked figures, 8 x 3.0 mW for
+``fakeram_256x128`` and 1.5 mW for each of the other two, 27 mW in all, and the standard cells
+from the activity of the sustained workload. SLVT cells are held to at most 32% of instances by
+the cell list. LVT is the first choice, and flops and clock buffers use it.
+
+7.4 Lane count
+--------------
+
+``LANES`` in ``agg_pkg`` is 8 or 4. After the first synthesis it is set to whichever value
+brings the synthesised cell count nearer 50,000. On the estimates of section 2 the array is
+21,000 cells at 8 lanes, so 4 lanes would give about 44,000 cells against about 54,500.
+Throughput is ``LANES``/8 beats per cycle, because a beat of eight values takes 8/``LANES``
+passes through the array, and with 4 lanes the ingress takes one beat every two cycles. Values
+of 5 to 7 are not built, because a beat would still take two passes and give 0.5 beats per
+cycle, unless lanes spanned two beats and each bank were read twice a cycle (review finding R6).
+
+8. Verification
+===============
+
+8.1 Models
+----------
+
+The Python reference model (model/agg_model.py) is written from the interface specification
+before the RTL. It is bit-exact for accumulation, rounding, hashing, completion, collisions,
+flushes and multicast order, and the test cases and their expected egress are generated from it.
+
+Two small Murphi models in model/murphi are run by ``make model``, outside CI, at the smallest
+size at which requests collide. The message model covers push, completion, collision, flush and
+configuration, and treats an unexpected message as an error. The pipeline model steps the bank
+read-modify-write pipeline cycle by cycle, with the directory, the write buffer and the zero
+select and no forwarding, and checks that no word is read before its pending write lands. Both
+check ownership, data, order and deadlock, and a model that would run past five minutes is cut
+down. Each counterexample becomes a testbench case.
+
+8.2 Testbench
+-------------
+
+The self-checking SystemVerilog testbench (Verilator) is written from the interface
+specification by an engineer other than the RTL's author. Its runs are listed below.
+
+====================================================================  ===============================
+Run                                                                   Covers
+====================================================================  ===============================
+sustained workload at W = S = 1, 2 and 8                              throughput (R1), power activity
+hot rows pushed back to back                                          operand select (R5)
+collisions and first pushes with signed zeros, NaNs and infinities    bit-exact copies (R7)
+worker count lowered and raised mid-round                             completion rule (R8)
+timeouts racing pushes, timeout reset in each phase of the tick       flush and tick rules (R9)
+egress backpressure, every push completing, malformed packets         order and errors
+each reset alone and together, at minimum length, in mid-packet,      resets (R2)
+from a random state, in each tick-crossing cycle, then an access
+====================================================================  ===============================
+
+The workload prints ``FIGURE ingress_beats_per_kcycle N`` and ``FIGURE lanes N``, and the
+sign-off goal requires the rate times 8/``LANES`` to be at least 1,000. Mutants run from the
+first landing whose testbench passes, and a surviving mutant gets a better test. Coverage is
+collected from RTL freeze on.
+
+8.3 Sign-off
+------------
+
+The block is signed off by ``signoff run signoff/agg.toml`` in modes ``func`` and ``shift``, and
+only ``SIGNOFF PASS`` counts. CI runs ``signoff run --only lock,design,bench``, ``signoff run
+--early`` and the flow through global placement. ``make signoff`` rebuilds the block from a
+clean checkout and runs the command and the project's own checks below. The block is flat, so no
+timing check across a hierarchy is needed.
+
+=====================  ==================================================================
+Check                  Passes when
+=====================  ==================================================================
+scan shift             a pattern shifts through every chain, inversions allowed for
+reset simulation       no control output is unknown after reset (four-state, Icarus)
+utilisation            54% at the start, and every region within its density limit
+SLVT share             SLVT at most 32% of instances
+M7 reservation         no block shape on M7 overlaps a reserved track
+pin sides              every port on the edge given in 6.2
+macro orientation      every macro as given in 6.1
+routing layers         signals on M1 to M7 only
+RC correlation         pre-route R and C within 10% (median) of OpenRCX on M2 to M7,
+                       global-route setup WNS within 30 ps of sign-off WNS
+stage margins          placement, clock tree, global and detailed route each meet their
+                       figure in the setup margin table
+=====================  ==================================================================
+
+The floorplan, pin, orientation and layer checks also run in CI on the placed design. A check
+that cannot run fails, and until sign-off passes each miss is listed in signoff/pending with its
+figure.
