@@ -89,8 +89,9 @@ A data beat holds eight BF16 values. Lane ``i`` (0 to 7) is
 2.3 Malformed packets
 ---------------------
 
-Each malformed case below counts exactly one error and is otherwise handled
-as shown.
+Each malformed case below counts one error and is otherwise handled as
+shown. A packet with two faults, such as a configuration write with extra
+beats to an unknown address, counts two.
 
 ==========================================  ======================================================
 Case                                        Handling
@@ -231,7 +232,13 @@ status reply                      on the edge after the reply beat is taken
 The first copy of a row starts as soon as the row's egress header and first
 rounded beat are in its entry (cut-through), so a copy never waits for the
 rest of the row. Copies are sent back to back, with no idle cycle between
-beats, copies or entries while ``m_axis_tready`` is high.
+beats, copies or entries while ``m_axis_tready`` is high and the row's beats
+are in its entry.
+
+A push or status header that finds no free entry waits in the ingress
+register stage. The port may take that header and one more beat before
+``s_axis_tready`` falls, and it takes nothing more of the packet until an
+entry is free.
 
 An entry holding a row of S copies is held about 17 + 9S cycles from its
 header. With three entries the ingress accepts one beat every cycle when
@@ -314,7 +321,8 @@ Address    Register            Bits     Reset          Function
 
 A status read is answered with one beat to the host, laid out as below.
 The counters include every packet before the status read in ingress order,
-flush rows included, and none after it. Every counter starts at zero after
+flush rows included, and none after it. The error of a status read that has
+extra beats is counted after its own reply. Every counter starts at zero after
 ``rst_n`` and wraps at its width.
 
 ===========  ==================  =======================================================
@@ -435,8 +443,9 @@ bitmap write and completion            the row uses the bitmap in force at its c
 worker count write and a live round    the new count applies from the next push; a lowered count
                                        completes a round at its next push
 timeout limit write and the scanner    the new limit applies from the next slot read
-row buffer entries all held            a push or status header waits, and so does every packet
-                                       behind it; a configuration write needs no entry
+row buffer entries all held            a push or status header waits in the ingress register stage
+                                       (3.6), and so does every packet behind it; a configuration
+                                       write needs no entry
 egress backpressure                    copies wait in their entries; once all three entries are held
                                        the ingress waits at the next push or status header
 status read and counters               the reply counts every packet before it (5.2)

@@ -333,7 +333,10 @@ module agg_tb;
   assert property (egress_valid_held) else fail("assertion: m_axis_tvalid not held");
   assert property (egress_beat_stable) else fail("assertion: egress beat not stable");
 
+  // Rows still in the pipeline reach the egress well within the window,
+  // so the count restarts here rather than trusting an earlier idle spell.
   task automatic wait_egress_quiet(int cycles = 64);
+    egress_idle_cycles = 0;
     while (egress_idle_cycles < cycles || rx_current != null) @(posedge clk);
   endtask
 
