@@ -48,6 +48,33 @@ package agg_pkg;
   localparam logic [15:0] BF16_NEGATIVE_ZERO = 16'h8000;
   localparam logic [15:0] BF16_QUIET_NAN     = 16'h7FC0;
 
+  // passes of the adder array per data beat
+  localparam int PASSES = BEATS / LANES;
+
+  // packet record kinds between ingress and directory
+  localparam logic [2:0] KIND_NONE   = 3'd0;
+  localparam logic [2:0] KIND_PUSH   = 3'd1;
+  localparam logic [2:0] KIND_FLUSH  = 3'd2;
+  localparam logic [2:0] KIND_STATUS = 3'd3;
+  localparam logic [2:0] KIND_CONFIG = 3'd4;
+
+  // directory entry fields
+  localparam int DIR_KEY_LSB   = 0;
+  localparam int DIR_COUNT_LSB = 32;
+  localparam int DIR_GROUP_LSB = 39;
+  localparam int DIR_STAMP_LSB = 47;
+  localparam int DIR_VALID_BIT = 63;
+
+  // beat tag through the adder array: bank, word, half, beat, entry, row
+  localparam int ARRAY_TAG_WIDTH = 17;
+
+  // egress header fields
+  localparam int HEADER_KEY_LSB    = 0;
+  localparam int HEADER_COUNT_LSB  = 32;
+  localparam int HEADER_WORKER_LSB = 40;
+  localparam int HEADER_GROUP_LSB  = 48;
+  localparam int HEADER_SLOT_LSB   = 56;
+
   // tick prescaler
   localparam int TICK_DIVIDE = 100;
 
