@@ -138,8 +138,10 @@ live, same key             count + 1, time stamped                   completes i
 live, other key            collision: slot unchanged                 sent unchanged to the host (3.4)
 =========================  ========================================  =========================================
 
-A push that completes uses ``>=``, so a worker count lowered below the
-count of a live round completes that round at its next push. The group of a
+A push that completes uses ``>=``, so a worker count lowered to or below
+the count of a live round completes that round at its next push, whose
+count field then exceeds W. Lowering the count does not complete a round by
+itself. The group of a
 round is the group field of its first push. Later pushes' group fields are
 ignored. The worker ID is carried to the egress header only.
 
@@ -205,6 +207,16 @@ expired, the partial sum is rounded and sent to the slot group's
 subscribers with the round's count, the bitmap being read at that access,
 and the slot becomes free. Otherwise the flush row has no effect and is not
 counted.
+
+A flush row is inserted at the first packet boundary at which a row buffer
+entry is free, ahead of any packet waiting there. While it waits for an
+entry, the ingress holds every packet, configuration writes included. The
+scanner holds one flush request at a time, and it may find a slot expired
+again while that slot's flush row is on its way, so two flush rows for one
+slot can be in flight. The second finds the slot free and has no effect. A
+scanner read can also see a slot as it was before a push that is still in
+the pipeline. The recheck at the flush row's own directory access makes
+both cases harmless.
 
 With a limit of L ticks, a slot is never flushed before L - 1 us after its
 last push, because the stamp has 1 us granularity. Once expired, it is

@@ -87,14 +87,18 @@ With ``LANES`` = 4 the spacing doubles to 18 cycles.
 
 The hazard tracker holds the slot, beat and new-round flag of every beat between RD and BW. It
 drives the operand select, suppresses the bank writes of a collision, and asserts that no word
-is read while a write to it is pending, which the pipeline model of 8.1 also checks. A loop
-lengthened to 9 cycles would need a forwarded input from the write buffer, ranked below the
-new-round zero.
+is read while a write to it is pending, which the pipeline model of 8.1 also checks. That model
+shows more margin than the loop count suggests. The plain write may move from e7 to e8, with the
+buffered write at e9, and no read still sees a stale word. A forwarded input from the write
+buffer, ranked below the new-round zero, is needed only if the plain write moves to e9 or later.
+The write buffer is used only when a row header follows the one before by exactly 11 cycles.
 
 3.3 Directory and row buffer
 ----------------------------
 
 The directory entry of a push is read at its header and written back at most 4 cycles later.
+The next header's read comes at least 9 cycles after, so the write-back must land within 8 cycles
+of its read, or it meets that read on the single port.
 Only push and flush-row headers use the directory, at least 9 cycles apart, so each reads the
 count left by the one before without a bypass. The timeout scanner reads in idle directory
 cycles, and an entry that it reads just before a write-back may be stale, which is harmless

@@ -1,0 +1,55 @@
+# ==================================================================
+# Makefile : push aggregator build, tests, flow and sign-off
+# ==================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+CONFIG      := signoff/agg.toml
+AGG_ROOT    := $(CURDIR)
+
+.PHONY: all ci test model-test unit bench bench-mutants early signoff clean-signoff
+
+all: ci
+
+include flow/tech/platform.mk
+include flow/flow.mk
+include model/murphi/model.mk
+
+PLACED_ODB = build/flow/results/asap7/agg/base/3_place.odb
+
+# ------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+unit:
+	tests/unit/run.sh
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+bench-mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+test: model-test unit bench
+
+# ------------------------------------------------------------------
+# Flow through placement with its checks
+# ------------------------------------------------------------------
+
+early: platform flow-check
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+ci: test early
+
+# ------------------------------------------------------------------
+# Whole sign-off run
+# ------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/agg
