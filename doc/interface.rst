@@ -108,7 +108,9 @@ configuration write to an unknown address   no register changes
 
 Padding uses negative zero because x + (-0) = x for every x, so a short
 push leaves the missing elements of the sum unchanged. While padding beats
-are inserted, ``s_axis_tready`` is low.
+are inserted, ``s_axis_tready`` is low for one cycle for each missing beat.
+As with a header waiting for an entry (3.6), the port may take one more
+beat, the next packet's header, before ``s_axis_tready`` falls.
 
 3. Row processing
 =================

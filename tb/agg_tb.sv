@@ -162,6 +162,14 @@ module agg_tb;
   logic   ingress_in_packet = 1'b0;
   int     ingress_packet_beats = 0;
 
+  // Padding and flush rows show as cycles with valid high and ready low
+  logic [7:0] ingress_opcode = 8'd0;
+  int     ingress_data_beats = 0;
+  int     padding_owed = 0;
+  logic   padding_skid = 1'b0;
+  longint stall_cycles = 0;
+  longint stall_before[longint];
+
   longint ready_rise_cycle = -1;
   logic   valid_at_ready_rise = 1'b0;
   longint core_release_cycle = 0;
@@ -190,7 +198,15 @@ module agg_tb;
       ready_rise_cycle = -1;
       ingress_in_packet = 1'b0;
       ingress_packet_beats = 0;
+      padding_owed = 0;
+      padding_skid = 1'b0;
+      stall_cycles = 0;
     end else begin
+      if (trace && (driver_valid || padding_owed > 0))
+        $display("[%0.1f ns] ingress valid %b ready %b last %b beat %h", $realtime, driver_valid, s_axis_tready,
+                 driver_beat[128], driver_beat[127:0]);
+      if (!s_axis_tready && padding_owed > 0) padding_owed--;
+      if (driver_valid && !s_axis_tready) stall_cycles++;
       if (s_axis_tready && ready_rise_cycle < 0) begin
         ready_rise_cycle = cycle;
         valid_at_ready_rise = driver_valid;
@@ -198,6 +214,27 @@ module agg_tb;
       if (driver_valid && s_axis_tready) begin
         accepted_beats++;
         accept_ns[accepted_beats] = $realtime;
+        if (stall_cycles != 0) stall_before[accepted_beats] = stall_cycles;
+        stall_cycles = 0;
+
+        // A short push is padded with s_axis_tready low. The skid register
+        // may take one beat after its TLAST before ready falls.
+        if (padding_owed > 0) begin
+          if (padding_skid) padding_skid = 1'b0;
+          else fail($sformatf("beat taken while %0d padding beats were still owed", padding_owed));
+        end
+        if (!ingress_in_packet) begin
+          ingress_opcode = driver_beat[47:40];
+          ingress_data_beats = 0;
+        end else begin
+          ingress_data_beats++;
+        end
+        if (driver_beat[128] && ingress_opcode == OP_PUSH && ingress_data_beats < 8)
+        begin
+          padding_owed += 8 - ingress_data_beats;
+          padding_skid = 1'b1;
+        end
+
         ingress_in_packet = !driver_beat[128];
         ingress_packet_beats = driver_beat[128] ? 0 : ingress_packet_beats + 1;
         if (driver_beat[129]) begin
@@ -654,7 +691,8 @@ module agg_tb;
   endfunction
 
   task automatic test_timeout();
-    real offsets[] = '{-40.0, -10.0, 0.0, 5.0, 10.0, 20.0, 40.0, 70.0, 100.0, 130.0, 170.0, 250.0};
+    real offsets[] = '{-40.0, -10.0, -5.0, -2.0, 0.0, 2.0, 5.0, 10.0, 20.0, 30.0, 40.0, 50.0, 60.0, 70.0,
+                       80.0, 90.0, 100.0, 110.0, 120.0, 130.0, 140.0, 150.0, 170.0, 250.0};
     logic [31:0] key;
     int joined;
     int split;
@@ -731,6 +769,173 @@ module agg_tb;
     send_status();
     expect_status(3 * offsets.size(), joined, 0, flushes, 0, 3, RACE_LIMIT);
     wait_expected(500);
+
+    test_limit_race();
+    test_expiry_burst();
+    send_status();
+    expect_status(3 * offsets.size() + limit_pushes + BURST_SLOTS, joined + limit_completed, 0,
+                  flushes + limit_flushed + BURST_SLOTS, 0, 2, 0);
+    wait_expected(500);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Timeout limit writes racing the scanner
+  // ----------------------------------------------------------------
+
+  function automatic longint stalls_within(longint first, longint last);
+    longint total;
+    total = 0;
+    for (longint beat = first; beat <= last; beat++)
+      if (stall_before.exists(beat)) total += stall_before[beat];
+    return total;
+  endfunction
+
+  function automatic longint longest_stall(longint first, longint last);
+    longint longest;
+    longest = 0;
+    for (longint beat = first; beat <= last; beat++)
+      if (stall_before.exists(beat) && stall_before[beat] > longest) longest = stall_before[beat];
+    return longest;
+  endfunction
+
+  task automatic send_fillers(int count);
+    for (int filler = 0; filler < count; filler++) send_config(ADDR_BITMAP, 64'd0, 8'd200);
+  endtask
+
+  // An expired slot is armed by a limit write of 1 and disarmed by a write
+  // of 0 after a stream of configuration writes, which need no row buffer
+  // entry. Only a flush row inserted between the two writes can send the row.
+  int limit_pushes = 0;
+  int limit_completed = 0;
+  int limit_flushed = 0;
+
+  task automatic test_limit_race();
+    int offsets[] = '{0, 1, 2, 3, 5, 8, 13, 21, 34, 40, 41, 44, 45, 49, 50, 55, 89, 144, 200, 260};
+    logic [31:0] key;
+    key = key_for_slot(7'd44, 25'h2468);
+    send_config(ADDR_LIMIT, 64'd0);
+    send_config(ADDR_WORKERS, 64'd2);
+    send_config(ADDR_BITMAP, 64'h20, 8'd3);
+    wait_ingress_idle();
+    strict = 1'b0;
+
+    foreach (offsets[index]) begin
+      real    push_ns;
+      longint armed;
+      longint disarmed;
+      longint between;
+      longint after;
+      int     base;
+      string  where;
+      base = 20 + index;
+      where = $sformatf("limit race %0d (%0d writes)", index, offsets[index]);
+
+      send_push(key, 6'd4, 8'd3, base);
+      limit_pushes++;
+      send_and_wait(push_ns);
+      wait_until(rise_after(push_ns + 60.0) + 100.0);
+      wait_ingress_idle();
+      wait_cycles(4);
+
+      send_config(ADDR_LIMIT, 64'd1);
+      armed = enqueued_beats;
+      send_fillers(offsets[index]);
+      send_config(ADDR_LIMIT, 64'd0);
+      disarmed = enqueued_beats;
+      send_fillers(40);
+      wait_ingress_idle();
+      wait_egress_quiet(200);
+      between = stalls_within(armed + 1, disarmed);
+      after = stalls_within(disarmed + 1, enqueued_beats);
+
+      if (rx_packets.size() == 1) begin
+        limit_flushed++;
+        check_flush(rx_packets[0], key, 1, 8'd3, 7'd5, base, 0.0, 1.0e9, where);
+        if (longest_stall(armed + 1, disarmed) < 9)
+          fail($sformatf("%s: flush sent, but s_axis_tready was low for %0d cycles at most between the limit writes",
+                         where, longest_stall(armed + 1, disarmed)));
+      end else if (rx_packets.size() == 0) begin
+        if (between >= 9)
+          fail($sformatf("%s: s_axis_tready low %0d cycles between the limit writes, but no flush", where, between));
+        if (offsets[index] >= 200)
+          fail($sformatf("%s: expired slot not flushed within %0d cycles of the limit write", where, offsets[index]));
+      end else begin
+        fail($sformatf("%s: %0d egress packets, expected one flush at most", where, rx_packets.size()));
+      end
+      if (between + after >= 27)
+        fail($sformatf("%s: s_axis_tready low %0d cycles, more than two flush rows for one slot", where,
+                       between + after));
+      $display("%s: %s, s_axis_tready low %0d cycles between the writes and %0d after", where,
+               rx_packets.size() != 0 ? "flushed" : "not flushed", between, after);
+
+      // an unflushed round completes at its second push
+      if (rx_packets.size() == 0) begin
+        strict = 1'b1;
+        limit_pushes++;
+        limit_completed++;
+        send_push(key, 6'd5, 8'd3, 7);
+        expect_row(USER_RESULT, 64'h20, key, 2, 6'd5, 8'd3, base + 7);
+        wait_ingress_idle();
+        wait_expected(500);
+        strict = 1'b0;
+      end
+      rx_packets.delete();
+    end
+    $display("limit races: %0d flushed, %0d left to complete", limit_flushed, limit_completed);
+    strict = 1'b1;
+  endtask
+
+  // Several slots expire at one tick while configuration writes stream in
+  localparam int BURST_SLOTS = 6;
+
+  task automatic test_expiry_burst();
+    logic [31:0] keys[BURST_SLOTS];
+    int          bases[BURST_SLOTS];
+    logic        seen[BURST_SLOTS];
+    real         last_ns;
+    longint      first;
+    longint      stalled;
+    send_config(ADDR_LIMIT, 64'd0);
+    send_config(ADDR_WORKERS, 64'd2);
+    send_config(ADDR_BITMAP, 64'h20, 8'd3);
+    for (int index = 0; index < BURST_SLOTS; index++) begin
+      keys[index] = key_for_slot(7'(20 + index), 25'h3579);
+      bases[index] = 40 + index;
+      seen[index] = 1'b0;
+      send_push(keys[index], 6'(index), 8'd3, bases[index]);
+    end
+    send_and_wait(last_ns);
+    wait_until(rise_after(last_ns + 60.0) + 100.0);
+    wait_ingress_idle();
+    wait_cycles(4);
+    strict = 1'b0;
+    first = enqueued_beats + 1;
+    send_config(ADDR_LIMIT, 64'd1);
+    send_fillers(600);
+    wait_ingress_idle();
+    wait_egress_quiet(200);
+    stalled = stalls_within(first, enqueued_beats);
+
+    if (rx_packets.size() != BURST_SLOTS)
+      fail($sformatf("expiry burst: %0d flushes, expected %0d", rx_packets.size(), BURST_SLOTS));
+    foreach (rx_packets[packet]) begin
+      int found;
+      found = -1;
+      for (int index = 0; index < BURST_SLOTS; index++)
+        if (rx_packets[packet].beats[0][31:0] == keys[index]) found = index;
+      if (found < 0 || seen[found]) begin
+        fail($sformatf("expiry burst: unexpected packet %s", rx_packets[packet].describe()));
+      end else begin
+        seen[found] = 1'b1;
+        check_flush(rx_packets[packet], keys[found], 1, 8'd3, 7'd5, bases[found], 0.0, 1.0e9, "expiry burst");
+      end
+    end
+    if (stalled < 9 * BURST_SLOTS || stalled >= 18 * BURST_SLOTS + 9)
+      fail($sformatf("expiry burst: s_axis_tready low %0d cycles for %0d flushes", stalled, BURST_SLOTS));
+    $display("expiry burst: %0d flushes, s_axis_tready low %0d cycles", rx_packets.size(), stalled);
+    rx_packets.delete();
+    strict = 1'b1;
+    send_config(ADDR_LIMIT, 64'd0);
   endtask
 
   // ----------------------------------------------------------------
@@ -1043,7 +1248,10 @@ module agg_tb;
         run_file(test);
         check_rates(test);
       end
-      "specials", "malformed", "ordering", "mixed": run_file(test);
+      "specials", "malformed", "ordering", "mixed": begin
+        run_file(test);
+        if (window_rate.num() != 0) check_rates(test);
+      end
       "timeout": test_timeout();
       "reset_core": test_reset_core();
       "reset_tick": test_reset_tick();

@@ -8,6 +8,8 @@ import pathlib
 import random
 import sys
 
+import numpy as np
+
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[1] / "model"))
 
@@ -274,6 +276,37 @@ def pipeline_cases(case):
     for _ in range(32):
         case.push(key_a, 4, 12, case.row())
         case.push(key_b, 5, 12, case.row())
+    protocol_cases(case, key_a)
+
+
+def protocol_cases(case, key):
+    """Protocol model cases TC1, TC2 and TC7, headers 9 cycles apart."""
+    case.command(CMD_DRAIN)
+
+    # TC1: count 2 does not complete after W falls to 1 until the next push
+    case.config(m.REG_WORKER_COUNT, 2)
+    case.config(m.REG_BITMAP, 0b11, group=13)
+    case.push(key, 0, 13, case.row())
+    case.config(m.REG_WORKER_COUNT, 1)
+    case.push(key, 1, 13, case.row())
+    case.push(key, 2, 13, case.row())
+    case.command(CMD_DRAIN)
+
+    # TC2: W lowered between the second and third pushes
+    case.config(m.REG_WORKER_COUNT, 3)
+    case.push(key, 0, 13, case.row())
+    case.push(key, 1, 13, case.row())
+    case.config(m.REG_WORKER_COUNT, 1)
+    case.push(key, 2, 13, case.row())
+    case.command(CMD_DRAIN)
+
+    # TC7: rounds of two, negative zero and subnormals in some lanes
+    case.config(m.REG_WORKER_COUNT, 2)
+    for push in range(4):
+        row = case.row()
+        for lane in range(push % 2, m.ELEMENTS, 2):
+            row[lane] = (0x8000, 0x0001, 0x8003, 0x0000, 0x807F, 0x0080)[(lane + push) % 6]
+        case.push(key, push, 13, row)
 
 
 # ------------------------------------------------------------------
@@ -333,6 +366,129 @@ def case_specials(case):
     case.push(m.key_for_slot(61, 4), 1, 9, SPECIALS[::-1] * 4)
     case.push(live, 1, 9, case.row())
     case.status()
+
+    # leading-zero counts of every lane
+    case.config(m.REG_BITMAP, 1 << 17, group=10)
+    cancellation(case, m.key_for_slot(62, 3), 10)
+    case.status()
+
+
+# ------------------------------------------------------------------
+# Cancellation in every lane
+# ------------------------------------------------------------------
+
+CANCEL_PUSHES = 4
+CANCEL_LOW_ROUNDS = 2
+
+# Exponent drop, larger operand and exponent difference of S and D
+CANCEL_TARGETS = ([(0, "sum", 1)]
+                  + [(shift, "sum", 0) for shift in range(1, 24)]
+                  + [(shift, "push", 0) for shift in range(1, 24)]
+                  + [(shift, "push", -1) for shift in range(1, 25)]
+                  + [(shift, "sum", 1) for shift in range(1, 9)])
+
+
+def bf16(sign, exponent, fraction):
+    return (sign << 15) | (exponent << 7) | fraction
+
+
+def exponent_of(bits):
+    return (int(bits) >> 23) & 0xFF
+
+
+def cancel_class(values):
+    """Exponent drop of the last addition of a round, its larger operand and S - D exponents."""
+    total = np.array([m.FP32_NEGATIVE_ZERO], dtype=np.uint32)
+    for value in values[:-1]:
+        total = m.fp32_add(total, m.bf16_to_fp32([value]))
+    last = m.bf16_to_fp32([values[-1]])
+    result = m.fp32_add(total, last)
+    exponents = [exponent_of(total[0]), exponent_of(last[0]), exponent_of(result[0])]
+    if any(exponent in (0, 0xFF) for exponent in exponents):
+        return None
+    larger = "sum" if (int(total[0]) & 0x7FFFFFFF) > (int(last[0]) & 0x7FFFFFFF) else "push"
+    return max(exponents[:2]) - exponents[2], larger, exponents[0] - exponents[1]
+
+
+def lowered(value, drop):
+    """Value with its exponent lowered by drop, subnormal at the bottom."""
+    exponent = (value >> 7) & 0xFF
+    if exponent == 0:
+        return value
+    return (value & 0x807F) | (max(exponent - drop, 0) << 7)
+
+
+def split_bf16(magnitude, exponent):
+    """BF16 pieces of a 25-bit integer times 2**(exponent - 127), exact."""
+    pieces = []
+    while magnitude:
+        top = magnitude.bit_length() - 1
+        low = max(top - 7, 0)
+        piece = magnitude >> low << low
+        pieces.append(((exponent + top) << 7) | ((piece >> low) << (7 - (top - low)) & 0x7F))
+        magnitude -= piece
+    return pieces
+
+
+def cancel_element(case, target, low_exponent=0):
+    """Four BF16 pushes whose last one, -D, cancels their partial sum S.
+
+    S is built exactly from three BF16 pieces on a grid of 2**-24 of the
+    binade of D, as D + r or D - r.
+    """
+    shift, larger, difference = target
+    rng = case.random
+    for _ in range(20000):
+        sign = rng.getrandbits(1)
+        base = rng.randint(40, 200)
+        if shift == 0:
+            values = [bf16(sign, base, rng.getrandbits(7) | 0x40),
+                      bf16(sign, base - rng.randint(3, 12), rng.getrandbits(7)),
+                      bf16(sign, base - rng.randint(13, 20), rng.getrandbits(7)),
+                      bf16(sign ^ 1, base - 1, rng.getrandbits(6))]
+        else:
+            drop = 1 if difference > 0 else 0 if difference < 0 else rng.getrandbits(1)
+            fraction = rng.getrandbits(7) if difference >= 0 else rng.getrandbits(3)
+            target_value = (128 + fraction) << (17 - drop)
+            width = max(24 - drop - shift + rng.randint(-1, 1), 0)
+            distance = (1 << width) | rng.getrandbits(width) if width else 1
+            total = target_value + distance if larger == "sum" else target_value - distance
+            if total <= 0 or total >= 1 << 25 or (total >= 1 << 24 and total & 1):
+                continue
+            pieces = split_bf16(total, base - 24)
+            if len(pieces) > 3:
+                continue
+            pieces += [0x0000] * (3 - len(pieces))
+            values = [piece | (sign << 15) for piece in pieces]
+            values.append(bf16(sign ^ 1, base - drop, fraction))
+        if low_exponent:
+            return [lowered(value, base - low_exponent) for value in values]
+        if cancel_class(values) == target:
+            return values
+    raise ValueError(f"no cancellation for {target}")
+
+
+def cancellation(case, key, group):
+    """Rounds whose last push cancels, every target in every lane, then subnormal results."""
+    case.config(m.REG_WORKER_COUNT, CANCEL_PUSHES)
+    count = len(CANCEL_TARGETS)
+    rounds = -(-count // m.BEATS)
+    for round_index in range(rounds + CANCEL_LOW_ROUNDS):
+        rows = [[0] * m.ELEMENTS for _ in range(CANCEL_PUSHES)]
+        for element in range(m.ELEMENTS):
+            beat, lane = divmod(element, m.LANES_PER_BEAT)
+            target = CANCEL_TARGETS[(m.BEATS * round_index + beat + 5 * lane) % count]
+            if round_index < rounds:
+                values = cancel_element(case, target)
+            elif (beat + lane + round_index) % 5 == 0:
+                value = case.random.getrandbits(15)
+                values = [value, value ^ 0x8000, 0x8000, 0x8000]
+            else:
+                values = cancel_element(case, target, case.random.randint(1, 30))
+            for push in range(CANCEL_PUSHES):
+                rows[push][element] = values[push]
+        for push in range(CANCEL_PUSHES):
+            case.push(key, push, group, rows[push])
 
 
 # ------------------------------------------------------------------
@@ -469,7 +625,19 @@ def case_ordering(case):
     case.command(CMD_READY, 100)
     case.command(CMD_DRAIN)
 
-    # bitmap narrowed between two results that wait
+    # TC4: empty group with the sink stopped, no ingress stall at all
+    case.command(CMD_DRAIN)
+    case.command(CMD_READY, 0)
+    case.command(CMD_MARK, 0)
+    for index in range(4):
+        case.push(m.key_for_slot(84 + index % 2, 11), 0, 20, case.row())
+    case.status()
+    case.command(CMD_STOP, 0)
+    case.command(CMD_WAIT_CYCLES, 200)
+    case.command(CMD_READY, 100)
+    case.command(CMD_DRAIN)
+
+    # TC10: bitmap narrowed between two results that wait
     case.command(CMD_READY, 0)
     case.config(m.REG_BITMAP, 0b11, group=15)
     case.push(m.key_for_slot(82, 11), 0, 15, case.row())
