@@ -1,0 +1,83 @@
+.. ==================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ==================================================================
+
+==========================
+Push aggregator review
+==========================
+
+1. Method
+=========
+
+The plan was reviewed against the requirements before design work, in
+three passes that each had only the requirements and the plan: ordinary
+operation, limits and mode changes, and the budgets. A second reading of
+the plan found three more cases (S1 to S3). Each finding came with a worked
+failing case. The tables below give the case, its severity, the fix and
+the test or run that covers it. A run named here is a testbench run
+(``+test=NAME`` of ``tb/agg_tb.sv``), a Murphi model of ``make model``, or a
+flow check of the flow scripts.
+
+2. First review
+===============
+
+The eleven findings of the first review are listed below.
+
+=====  ========  ===============================================  ================================================  ===================================================
+Id     Severity  Failing case                                     Fix                                               Covered by
+=====  ========  ===============================================  ================================================  ===================================================
+R1     high      Two row buffer entries held from header to last  Three entries, cut-through first copy, entry      ``rates`` (W = S = 1, 2, 8) and ``workload``
+                 copy. At W = S = 2 the third header waits 8      freed on the edge after its last beat             (W = S = 4): 1000 ingress beats per 1000 cycles
+                 cycles, so the ingress runs at 82%.                                                                in every window, no idle egress cycle
+R2     high      ``rst_n`` after a header and four data beats:    ``rst_n`` is the ARESETn of both streams, so      ``reset_core``: reset in mid-packet on ingress,
+                 the unreset parser presents beat 4, which the    the parser and scheduler restart with the block   egress and both, access in the first ready
+                 block decodes as a header.                                                                         cycle after the sweep; ``reset_both``
+R3     high      Each via stack to M8 puts an M7 landing across   Every M7 grid shape at minimum width on free      ``scripts/check_m7_reservation.py`` on the
+                 two or three reserved tracks, because the grid   tracks at a fixed phase; router tracks only on    layout; seen failing on a copy with its straps
+                 generator ignores routing blockages.             free phases, obstructions before routing          moved onto reserved tracks
+R4     high      Flat 50 ps SRAM hold at FF leaves each of the    SRAM clock pins on their own leaf buffers about   Hold repair at FF in both modes at the first
+                 1,251 SRAM inputs about 23 ps short, with no     35 ps early, 3,500 cells budgeted for hold        routed run. Not yet run: the flow has reached
+                 cells planned for it.                                                                              detailed placement only
+R5     medium    A forwarded-sum input can never be selected,     Operand select of the four banks' data or -0,     ``hot`` (hot rows at 9 to 12 cycle spacing, exact
+                 because the write always lands before the next   with an assertion that no word is read before     sums) with the tracker assertion on;
+                 read of the same word.                           its write; no forwarding                          ``bank_pipeline.m``
+R6     medium    With LANES = 6 a beat takes two passes, so the   LANES is 8 or 4 only                              ``workload`` prints ``FIGURE lanes`` and checks
+                 rate is 0.5, not 0.75, beats a cycle.                                                              the rate equals LANES/8
+R7     medium    A collision beat of -0 added to +0 gives +0;     Collision beats bypass the array; the new-round   ``specials``: collisions and first pushes with -0,
+                 a signalling NaN is quieted; first pushes and    operand and flush beats are -0; NaN rule in the   NaNs with payloads, infinities and subnormals,
+                 flushes lose -0 alike.                           specification                                     bit for bit
+R8     medium    W lowered from 8 to 4 at count 5: the count      Complete when the count is at least W; a write    ``hot``: W lowered below a live count, raised
+                 never equals W again, and a hot row never        of 0 is taken as 1                                mid-round, writes of 0 and 100 (TC1, TC2)
+                 times out.
+R9     medium    The core counted both edges of a toggle, so a    A level that rises at the prescaler wrap and      ``reset_tick``: ``tmo_rst_n`` in each phase of the
+                 timeout-domain reset while it was high added a   falls at half count; rising edges counted; the    tick crossing with a slot one tick from expiry
+                 tick.                                            reset clears the level
+R10    medium    South-tier banks at R0/MY put the read-data      South tier at R180 (left) and MX (right)          ``scripts/check_floorplan.py`` (orientation) and
+                 pins 47 to 84 um from the band, about 25 mm of                                                     the read-data wire length of the placed run in
+                 extra wire on the busiest buses.                                                                   ``runs/``
+R11    medium    The middle band is about 72% full at its         Tiers toward the west, east margin for the row    Placement density map of the placed run in
+                 centre and east before growth, while the         buffer, array allowed into the central gaps,      ``runs/``; region density limits in
+                 channels are at 17%.                             halos of about 2 um                               ``scripts/check_floorplan.py``
+=====  ========  ===============================================  ================================================  ===================================================
+
+3. Second review
+================
+
+The second reading found the three cases below. S1 and S2 were faults of
+the plan, fixed in the design. S3 was a claim of the plan that does not
+hold, replaced in the specification by the real bound.
+
+=====  ========  ===============================================  ================================================  ===================================================
+Id     Severity  Failing case                                     Fix                                               Covered by
+=====  ========  ===============================================  ================================================  ===================================================
+S1     high      A completed row with an empty bitmap has no      A zero bitmap means no copies; the entry is       ``ordering``: empty groups by completion and by
+                 copy and no last beat, so it never frees its     freed once the row's eighth beat is written       flush, several in a row, with the sink stopped
+                 entry; three such rows hang the block.                                                             (TC4); ``slot_protocol.m`` (row buffer drains)
+S2     medium    A bitmap write accepted while a completed row    The bitmap is read at the completing or flush     ``ordering``: bitmap writes behind rows held by
+                 waits under backpressure changes that row's      header and stored with the row                    backpressure, a bitmap narrowed between two
+                 destinations.                                                                                      waiting results (TC10)
+S3     medium    With W = S = 4 and every worker pushing rows in  The specification states the bound (consecutive   ``ordering``: bunched completions deliver every
+                 the same order, a whole pass completes at once   completions at least 9S cycles apart); the        row correctly; ``workload`` and ``rates`` use the
+                 and the ingress runs at about 570 beats per      sustained workload uses the staggered order       staggered order at full rate
+                 1000 cycles.                                     of interface 8.1
+=====  ========  ===============================================  ================================================  ===================================================
