@@ -91,6 +91,7 @@ module agg_config
   // Counters
   // ----------------------------------------------------------------
 
+  // Each event selects a precomputed increment, so the late decision stays off the carry chain.
   logic [31:0] push_total;
   logic [15:0] completed_total;
   logic [15:0] collision_total;
@@ -105,11 +106,21 @@ module agg_config
       flush_total     <= '0;
       error_total     <= '0;
     end else begin
-      push_total      <= push_total + 32'(event_push);
-      completed_total <= completed_total + 16'(event_completed);
-      collision_total <= collision_total + 16'(event_collision);
-      flush_total     <= flush_total + 16'(event_flush);
-      error_total     <= error_total + 16'(event_errors);
+      if (event_push) begin
+        push_total <= push_total + 32'd1;
+      end
+      if (event_completed) begin
+        completed_total <= completed_total + 16'd1;
+      end
+      if (event_collision) begin
+        collision_total <= collision_total + 16'd1;
+      end
+      if (event_flush) begin
+        flush_total <= flush_total + 16'd1;
+      end
+      if (event_errors != 2'd0) begin
+        error_total <= error_total + 16'(event_errors);
+      end
     end
   end
 

@@ -103,6 +103,7 @@ module agg_directory
 
   record_t     d1;
   logic        d1_access;
+  logic        scan_read;
   logic        writeback_valid;
   logic [6:0]  writeback_slot;
   logic [63:0] writeback_data;
@@ -126,8 +127,10 @@ module agg_directory
   assign d1_access = d1.valid && (d1.kind == KIND_PUSH || d1.kind == KIND_FLUSH);
 
   // Packets that use the directory are at least nine cycles apart, so a header read never
-  // meets the write-back of the packet before it. The scanner reads in the remaining cycles.
-  assign scan_grant = sweep_done && !d1_access && !writeback_valid && scan_request;
+  // meets the write-back of the packet before it. The scanner reads in the remaining cycles
+  // and rests while timeouts are disabled.
+  assign scan_read  = scan_request && timeout_limit != 16'd0;
+  assign scan_grant = sweep_done && !d1_access && !writeback_valid && scan_read;
 
   always_comb begin
     sram_enable     = 1'b1;
@@ -143,7 +146,7 @@ module agg_directory
     end else if (writeback_valid) begin
       sram_write   = 1'b1;
       sram_address = writeback_slot;
-    end else if (!scan_request) begin
+    end else if (!scan_read) begin
       sram_enable = 1'b0;
     end
   end
@@ -163,6 +166,12 @@ module agg_directory
 
   record_t     d2;
   record_t     d3;
+  logic        stored_match;
+  logic        stored_expired;
+  logic        read_match;
+  logic        read_expired;
+  logic [15:0] read_age;
+  logic [15:0] limit_next;
   logic        d2_scan;
   logic        d3_scan;
   logic [6:0]  d2_scan_slot;
@@ -170,6 +179,14 @@ module agg_directory
   logic        d2_scan_generation;
   logic        d3_scan_generation;
   logic [63:0] stored;
+
+  // The key compare and the expiry test are taken from the SRAM output a cycle ahead of the
+  // decision. A limit written by the packet at the decision applies to this read already.
+  assign limit_next   = (d3.valid && d3.kind == KIND_CONFIG && d3.address == REG_TIMEOUT_LIMIT)
+                      ? d3.payload[15:0] : timeout_limit;
+  assign read_age     = tick - sram_read_data[DIR_STAMP_LSB +: 16];
+  assign read_match   = sram_read_data[DIR_KEY_LSB +: 32] == d2.payload[31:0];
+  assign read_expired = sram_read_data[DIR_VALID_BIT] && (limit_next != 16'd0) && (read_age >= limit_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,18 +226,20 @@ module agg_directory
     d2_scan_generation <= scan_generation;
     d3_scan_generation <= d2_scan_generation;
     stored             <= sram_read_data;
+    stored_match       <= read_match;
+    stored_expired     <= read_expired;
   end
 
   // ----------------------------------------------------------------
   // Decision
   // ----------------------------------------------------------------
 
+  // Outcomes, counters and register writes of every packet take effect at this stage, three
+  // cycles after the ingress accepts it, so a status reply counts exactly the packets ahead.
   logic        stored_valid;
   logic [31:0] stored_key;
   logic [6:0]  stored_count;
   logic [7:0]  stored_group;
-  logic [15:0] stored_stamp;
-  logic [15:0] age;
   logic        expired;
   logic        is_push;
   logic        is_flush;
@@ -237,10 +256,7 @@ module agg_directory
   assign stored_key   = stored[DIR_KEY_LSB +: 32];
   assign stored_count = stored[DIR_COUNT_LSB +: 7];
   assign stored_group = stored[DIR_GROUP_LSB +: 8];
-  assign stored_stamp = stored[DIR_STAMP_LSB +: 16];
-
-  assign age     = tick - stored_stamp;
-  assign expired = stored_valid && (timeout_limit != 16'd0) && (age >= timeout_limit);
+  assign expired      = stored_expired;
 
   assign is_push   = d3.valid && d3.kind == KIND_PUSH;
   assign is_flush  = d3.valid && d3.kind == KIND_FLUSH;
@@ -248,7 +264,7 @@ module agg_directory
   assign is_config = d3.valid && d3.kind == KIND_CONFIG;
   assign key       = d3.payload[31:0];
 
-  assign collision   = stored_valid && (stored_key != key);
+  assign collision   = stored_valid && !stored_match;
   assign count_next  = stored_valid ? stored_count + 7'd1 : 7'd1;
   assign complete    = !collision && (count_next >= worker_count);
   assign round_group = stored_valid ? stored_group : d3.group;

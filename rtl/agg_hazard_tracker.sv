@@ -5,52 +5,52 @@
 module agg_hazard_tracker #(
   parameter int LANES = agg_pkg::LANES
 ) (
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           scan_en,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   // beat issued by the ingress, loaded at RD
-  input  logic                           issue_valid,
-  input  logic [1:0]                     issue_bank,
-  input  logic [7:0]                     issue_address,
-  input  logic                           issue_half,
-  input  logic [2:0]                     issue_beat,
-  input  logic [1:0]                     issue_entry,
-  input  logic                           issue_row,
-  input  logic [LANES*16-1:0]            issue_addend,
+  input  logic                                    issue_valid,
+  input  logic [1:0]                              issue_bank,
+  input  logic [7:0]                              issue_address,
+  input  logic                                    issue_half,
+  input  logic [2:0]                              issue_beat,
+  input  logic [1:0]                              issue_entry,
+  input  logic                                    issue_row,
+  input  logic [LANES*16-1:0]                     issue_addend,
 
   // row flags from the directory decision
-  input  logic                           decide_valid,
-  input  logic                           decide_row,
-  input  logic                           decide_zero,
-  input  logic                           decide_write,
-  input  logic                           decide_emit,
-  input  logic                           decide_raw,
+  input  logic                                    decide_valid,
+  input  logic                                    decide_row,
+  input  logic                                    decide_zero,
+  input  logic                                    decide_write,
+  input  logic                                    decide_emit,
+  input  logic                                    decide_raw,
 
   // bank read data (RQ)
   input  logic [agg_pkg::BANKS-1:0][LANES*32-1:0] bank_data,
 
   // adder array
-  output logic                           array_valid,
-  output logic [LANES*16-1:0]            array_addend,
-  output logic [LANES*32-1:0]            array_sum,
+  output logic                                    array_valid,
+  output logic [LANES*16-1:0]                     array_addend,
+  output logic [LANES*32-1:0]                     array_sum,
   output logic [agg_pkg::ARRAY_TAG_WIDTH-1:0]     array_tag,
-  input  logic                           array_out_valid,
-  input  logic [LANES*32-1:0]            array_out_sum,
+  input  logic                                    array_out_valid,
+  input  logic [LANES*32-1:0]                     array_out_sum,
   input  logic [agg_pkg::ARRAY_TAG_WIDTH-1:0]     array_out_tag,
 
   // bank write-back
   output logic [agg_pkg::BANKS-1:0]               write_valid,
-  output logic [7:0]                     write_address,
-  output logic                           write_half,
-  output logic [LANES*32-1:0]            write_data,
+  output logic [7:0]                              write_address,
+  output logic                                    write_half,
+  output logic [LANES*32-1:0]                     write_data,
 
   // row beats to the row buffer
-  output logic                           beat_valid,
-  output logic [1:0]                     beat_entry,
-  output logic [2:0]                     beat_index,
-  output logic                           beat_raw,
-  output logic [255:0]                   beat_data
+  output logic                                    beat_valid,
+  output logic [1:0]                              beat_entry,
+  output logic [2:0]                              beat_index,
+  output logic                                    beat_raw,
+  output logic [255:0]                            beat_data
 );
 
   import agg_pkg::*;
@@ -92,7 +92,7 @@ module agg_hazard_tracker #(
   end
 
   // ----------------------------------------------------------------
-  // RD, BR and RQ stages
+  // RD to OS stages
   // ----------------------------------------------------------------
 
   beat_meta_t                issue_meta;

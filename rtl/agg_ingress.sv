@@ -86,6 +86,8 @@ module agg_ingress #(
   end
 
   logic [1:0]   queue_count;
+  logic         queue_read;
+  logic         queue_write;
   logic [127:0] queue_data [2];
   logic         queue_last [2];
   logic         head_valid;
@@ -94,34 +96,36 @@ module agg_ingress #(
   logic         consume;
   logic         queue_pop;
   logic         queue_push;
-  logic [1:0]   queue_kept;
   logic [1:0]   queue_count_next;
 
   assign head_valid = (queue_count != 2'd0) || port_valid;
-  assign head_data  = (queue_count != 2'd0) ? queue_data[0] : port_data;
-  assign head_last  = (queue_count != 2'd0) ? queue_last[0] : port_last;
+  assign head_data  = (queue_count != 2'd0) ? queue_data[queue_read] : port_data;
+  assign head_last  = (queue_count != 2'd0) ? queue_last[queue_read] : port_last;
 
   assign queue_pop        = consume && (queue_count != 2'd0);
   assign queue_push       = port_valid && !(consume && queue_count == 2'd0);
-  assign queue_kept       = queue_count - 2'(queue_pop);
-  assign queue_count_next = queue_kept + 2'(queue_push);
+  assign queue_count_next = queue_count - 2'(queue_pop) + 2'(queue_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_read  <= 1'b0;
+      queue_write <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
+      queue_read  <= queue_read ^ queue_pop;
+      queue_write <= queue_write ^ queue_push;
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) !(port_valid && queue_count == 2'd2));
+
+  // A port beat is written into the free entry even when the framer takes it straight from
+  // the port, so the wide load enable never waits for the framer's decision.
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_data[0] <= queue_data[1];
-      queue_last[0] <= queue_last[1];
-    end
-    if (queue_push) begin
-      queue_data[queue_kept[0]] <= port_data;
-      queue_last[queue_kept[0]] <= port_last;
+    if (port_valid) begin
+      queue_data[queue_write] <= port_data;
+      queue_last[queue_write] <= port_last;
     end
   end
 
@@ -299,6 +303,8 @@ module agg_ingress #(
       beat  <= beat_next;
       pass  <= pass_next && (PASSES > 1);
       row   <= row ^ row_start;
+      // Ready also falls while padding or flush beats are inserted and while a flush row
+      // waits at a packet boundary for its entry.
       ready <= init_done
             && (queue_count_next + 2'(ready) <= 2'd1)
             && state_next != STATE_PAD
@@ -337,9 +343,11 @@ module agg_ingress #(
     end
   end
 
+  // Opcode bit 0 alone tells a push from a configuration write, which keeps the payload select
+  // short. The payload of every other packet is unused.
   always_ff @(posedge clk) begin
     record_kind    <= kind_next;
-    record_payload <= (head_opcode == OPCODE_CONFIG) ? head_data[127:64] : {32'd0, head_key};
+    record_payload <= head_opcode[0] ? {32'd0, head_key} : head_data[127:64];
     record_worker  <= head_data[37:32];
     record_group   <= head_data[55:48];
     record_slot    <= flush_taken ? flush_slot : head_slot;

@@ -5,17 +5,17 @@
 module agg_operand_select #(
   parameter int LANES = agg_pkg::LANES
 ) (
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           scan_en,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   // select for the beat entering RQ
-  input  logic                           select_valid,
+  input  logic                                    select_valid,
   input  logic [agg_pkg::BANKS-1:0]               select_bank,
-  input  logic                           select_zero,
+  input  logic                                    select_zero,
 
   input  logic [agg_pkg::BANKS-1:0][LANES*32-1:0] bank_data,
-  output logic [LANES*32-1:0]            operand
+  output logic [LANES*32-1:0]                     operand
 );
 
   import agg_pkg::*;
