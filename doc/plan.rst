@@ -322,6 +322,26 @@ passes through the array, and with 4 lanes the ingress takes one beat every two 
 of 5 to 7 are not built, because a beat would still take two passes and give 0.5 beats per
 cycle, unless lanes spanned two beats and each bank were read twice a cycle (review finding R6).
 
+7.5 Measured size
+-----------------
+
+The RTL was synthesised at both lane counts by the flow's synthesis step (run 001 in
+``runs/``), with the results below. Logic cells leave out buffers and tie cells.
+
+=========================  ===========  ===========
+Figure                     LANES = 8    LANES = 4
+=========================  ===========  ===========
+all cells, macros in       39,797       30,327
+logic cells                37,032       28,145
+flip-flops                 10,266       8,623
+standard-cell area (um2)   5,821        4,628
+=========================  ===========  ===========
+
+Eight lanes come nearer 50,000, so ``LANES`` is 8 and the block takes one beat a cycle. The
+array is smaller than estimated (about 15,400 cells at 8 lanes against 21,000), which is why
+both counts lie below the plan's figures. The scan swap, the clock tree and hold repair add
+cells after synthesis.
+
 8. Verification
 ===============
 

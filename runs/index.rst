@@ -1,0 +1,19 @@
+.. ==================================================================
+.. index.rst : table of implementation runs
+.. ==================================================================
+
+======================
+Implementation runs
+======================
+
+Each run is listed below with the stage it reached and its figures. Slack
+is the worst setup slack at the SS corner in functional mode, in ps, from
+the flow's own report at the last stage reached. Area is the standard-cell
+area in um2, macros left out. A dash marks a figure that the stage does
+not give.
+
+====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
+Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DRC    Area    Record
+====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
+001   2026-12-25  6537f87    synthesis   \-      \-         \-      \-        \-     5,821   001_trial_synthesis.rst
+====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
