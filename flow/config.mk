@@ -1,0 +1,89 @@
+# ==================================================================
+# config.mk : ORFS settings for the push aggregator
+# ==================================================================
+
+AGG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = agg_top
+export DESIGN_NICKNAME = agg
+export PLATFORM        = asap7
+
+# The technology set-up writes a run-time platform. Until it exists the
+# installed kit is used unchanged.
+ifneq ($(wildcard $(AGG_ROOT)/build/platform/asap7/config.mk),)
+export PLATFORM_DIR    = $(AGG_ROOT)/build/platform/asap7
+endif
+
+# ------------------------------------------------------------------
+# Design sources
+# ------------------------------------------------------------------
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(AGG_ROOT)/rtl/*.sv))
+export SDC_FILE       ?= $(AGG_ROOT)/constraints/agg_func.sdc
+
+AGG_MACROS             = fakeram_256x128 fakeram7_128x64 fakeram_256x64
+AGG_KIT                = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(foreach m,$(AGG_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef) $(AGG_KIT)/lef/$(m).lef))
+export ADDITIONAL_LIBS = $(foreach m,$(AGG_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(AGG_KIT)/lib/NLDM/$(m).lib))
+
+# ------------------------------------------------------------------
+# Corners and threshold voltages
+# ------------------------------------------------------------------
+
+# The macros have a typical view only, so it stands in both corners.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT first: it gives the flops and the clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export ADDER_MAP_FILE     =
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# The outline is measured from the synthesised netlist by
+# flow/floorplan.py until RTL freeze, and typed in here from then on.
+AGG_OUTLINE            = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
+-include $(AGG_OUTLINE)
+
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/macro_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(AGG_ROOT)/flow/scripts/pins.tcl
+export PDN_TCL             = $(AGG_ROOT)/flow/scripts/pdn.tcl
+
+# Halos of 2 um, because the platform's 10 um would leave no rows in the
+# bank channels.
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export MAX_ROUTING_LAYER   = M7
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(AGG_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(AGG_ROOT)/flow/scripts/place_connect.tcl
+
+# ------------------------------------------------------------------
+# Run control
+# ------------------------------------------------------------------
+
+export NUM_CORES           ?= 4
