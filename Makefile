@@ -34,7 +34,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 bench-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 test: model-test unit bench
 
@@ -45,7 +45,7 @@ test: model-test unit bench
 early: platform flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-ci: test early
+ci: model-test unit bench-mutants early
 
 # ------------------------------------------------------------------
 # Whole sign-off run

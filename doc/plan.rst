@@ -384,6 +384,24 @@ sign-off goal requires the rate times 8/``LANES`` to be at least 1,000. Mutants 
 first landing whose testbench passes, and a surviving mutant gets a better test. Coverage is
 collected from RTL freeze on.
 
+The mutant draw of the sign-off command leaves three survivors, caught by no run, for the
+reasons below. Each was argued from the pipeline, not proved, and the command's own analysis of
+such mutants did not finish on this design.
+
+====================================  ==========================================================
+Mutant                                Why no port value can change
+====================================  ==========================================================
+directory SRAM enable stuck at 1      The extra reads fall in cycles whose read data is never
+                                      used, and no write to the slot read lands before the
+                                      header's own write-back, so every used read is unchanged.
+bank 1 read on bank 0's cycle         Beats 0 and 1 (and 4 and 5) share the word address, so the
+                                      read one cycle early fetches the same word, and the last
+                                      write to it lands at least one cycle before that read.
+scanner generation stuck at 0         At most an extra flush request results. The flush row
+                                      rechecks expiry, so its only trace is nine cycles of
+                                      ``s_axis_tready`` low, which the specification allows.
+====================================  ==========================================================
+
 8.3 Sign-off
 ------------
 

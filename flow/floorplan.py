@@ -22,8 +22,10 @@ ASPECT        = 1.5      # height over width
 CORE_MARGIN   = 2.16     # die edge to core, 40 sites and 8 rows
 SITE_WIDTH    = 0.054
 ROW_HEIGHT    = 0.270
-CHANNEL       = 20.0     # between the pin edges of a bank pair
-CENTRAL_GAP   = 20.0     # between the two pairs of a tier
+# Channel and gap are 18 um rather than 20, so that the tiers fit the
+# 1.5:1 outline of the measured area (20 um gave 154 um and 1.41:1).
+CHANNEL       = 18.0     # between the pin edges of a bank pair
+CENTRAL_GAP   = 18.0     # between the two pairs of a tier
 EAST_MARGIN   = 25.0     # beside banks 1 and 3, for the row buffer
 HALO          = 2.0
 BAND_INSET    = 8.0      # directory and bitmap SRAMs from the core edge
