@@ -254,7 +254,7 @@ register stage. The port may take that header and one more beat before
 ``s_axis_tready`` falls, and it takes nothing more of the packet until an
 entry is free.
 
-An entry holding a row of S copies is held about 17 + 9S cycles from its
+An entry holding a row of S copies is held about 14 + 9S cycles from its
 header. With three entries the ingress accepts one beat every cycle when
 no more than two completed rows are waiting for, or being sent on, the
 egress, so the stream is sustained when consecutive completions are at

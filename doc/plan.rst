@@ -105,16 +105,18 @@ cycles, and an entry that it reads just before a write-back may be stale, which 
 because a flush row checks expiry again at its own access.
 
 A push that neither completes nor collides releases its row buffer entry about 3 cycles after
-its header. An entry that holds a row of S copies is held for about 17 + 9S cycles from its
-header (an estimate), because the first copy starts once the header and first rounded beat are
-in the entry and each copy takes nine beats.
+its header. An entry that holds a row of S copies is held for 14 + 9S cycles from its header,
+as measured on the testbench at S = 1, 2 and 4. The rounded beat is registered once before it
+is written into the entry, and the first copy starts once the header and first beat are in the
+entry, so the first 14 cycles are the pipeline from the header to the first egress beat.
 
 Section 3.6 (Row buffer) of the interface specification states that the ingress is sustained
-when consecutive completions are at least 9S cycles apart. At a header the two latest completed
-rows are then at least 9S and 18S cycles old, and any older row has been released, since 17 + 9S
-< 27S for every S of 1 or more. At most two entries are held and the third is free, where two
-entries would starve the ingress (review finding R1). For S = 1 the margin on this estimate is
-one cycle, which the workload at W = S = 1 checks.
+when consecutive completions are at least 9S cycles apart. At a completing header the two
+latest completed rows are then at least 9S and 18S cycles old, and any older row, at least 27S
+cycles old, has been released, since 14 + 9S < 27S for every S of 1 or more. At most two
+entries are held and the third is free, where two entries would starve the ingress (review
+finding R1). For S = 1 the margin is 4 cycles (an entry busy 23 of every 27 cycles), which the
+``rates`` run at W = S = 1 checks.
 
 Completions closer than 9S cycles queue on the egress, which carries S times the ingress data,
 and the ingress waits until all but two rows have drained. A whole pass completes at once when

@@ -64,8 +64,10 @@ module agg_egress
 
   // A beat moves from the select register to the output register, and the
   // skid register catches the beat in flight when TREADY falls. TREADY
-  // drives only register enables and issue_ready depends on register state
-  // alone, to keep the port input off the issue logic.
+  // drives only the output register and the valid flags, to keep the port
+  // input off the issue logic and the wide skid enable. The skid therefore
+  // loads whenever it is empty, and a beat in the select register waits
+  // there while the skid drains.
   logic               select_valid;
   logic [127:0]       select_data;
   logic [6:0]         select_dest;
@@ -93,7 +95,7 @@ module agg_egress
   assign issue_ready = !(select_valid && skid_valid);
   assign output_load = !output_valid || m_axis_tready;
   assign output_fill = output_load && (skid_valid || select_valid);
-  assign skid_load   = select_valid && (!skid_valid || output_load);
+  assign skid_load   = select_valid && !skid_valid;
 
   // valid flags
   always_ff @(posedge clk) begin
@@ -106,17 +108,8 @@ module agg_egress
         output_valid <= skid_valid || select_valid;
       end
 
-      if (output_load) begin
-        skid_valid <= skid_valid && select_valid;
-      end else if (!skid_valid) begin
-        skid_valid <= select_valid;
-      end
-
-      if (issue_valid) begin
-        select_valid <= 1'b1;
-      end else if (skid_load) begin
-        select_valid <= 1'b0;
-      end
+      skid_valid   <= !output_load && (skid_valid || select_valid);
+      select_valid <= issue_valid || (select_valid && skid_valid);
     end
   end
 

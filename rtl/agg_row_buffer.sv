@@ -65,6 +65,40 @@ module agg_row_buffer
   assign beat_word = beat_raw ? beat_data[127:0] : rounded_word;
 
   // ----------------------------------------------------------------
+  // Beat register
+  // ----------------------------------------------------------------
+
+  // The rounded beat is registered before it is written, so the rounding
+  // and the fan-out to all stored words fall in different cycles. The
+  // write strobes are decoded here and reach the word clock gates from flops.
+  logic                          stage_clk;
+  logic [127:0]                  stage_word;
+  logic [ENTRIES-1:0][BEATS-1:0] stage_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_write <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int beat = 0; beat < BEATS; beat++) begin
+          stage_write[entry][beat] <= beat_valid && (beat_entry == 2'(entry)) && (beat_index == 3'(beat));
+        end
+      end
+    end
+  end
+
+  agg_clock_gate u_stage_clock_gate (
+    .clk        (clk),
+    .enable     (beat_valid),
+    .test_enable(scan_en),
+    .gated_clk  (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_word <= beat_word;
+  end
+
+  // ----------------------------------------------------------------
   // Allocation
   // ----------------------------------------------------------------
 
@@ -104,13 +138,11 @@ module agg_row_buffer
     assign bitmap_here   = bitmap_load && (bitmap_entry == entry);
     assign clear_here    = subscriber_clear && subscriber_entry[entry];
 
-    for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat_write
-      assign beat_write[beat]   = beat_valid && (beat_entry == entry) && (beat_index == beat);
-      assign word_write[beat+1] = beat_write[beat];
-    end
+    assign beat_write          = stage_write[entry];
+    assign word_write[BEATS:1] = beat_write;
 
     // A row with an empty bitmap has nothing to send, so it leaves as
-    // soon as the pipeline has delivered its last beat.
+    // soon as its last beat is written.
     assign release_here = outcome_none
                        || (discard[entry] && beat_write[BEATS-1])
                        || release_taken[entry];
@@ -156,7 +188,7 @@ module agg_row_buffer
       );
 
       always_ff @(posedge word_clk) begin
-        word_data <= (word == 0) ? outcome_header : beat_word;
+        word_data <= (word == 0) ? outcome_header : stage_word;
       end
 
       assign entry_words[entry][word] = word_data;
