@@ -260,6 +260,29 @@ so every M7 shape of the grid (via landings and any strap) is drawn at minimum w
 tracks only (review finding R3). A check of the final layout fails on any block shape on M7 that
 overlaps a reserved track.
 
+6.4 RTL freeze and outline
+--------------------------
+
+The RTL is frozen at commit 65a84e5. Later RTL changes need a reason from a report, a review or
+a failing test. The outline was fixed at the freeze from the measured area of that RTL (run 003
+in ``runs/``), as listed below.
+
+=============================  ==============================
+Item                           Value
+=============================  ==============================
+die                            154.008 x 228.690 um
+core                           149.688 x 224.370 um, 1.50:1
+die area                       35,220 um2
+core area                      33,585 um2
+standard cells at synthesis    5,823 um2
+macros                         12,299 um2
+starting utilisation           54.0%
+=============================  ==============================
+
+The two bank tiers set the least core width: four banks of 16.72 um, two channels and a central
+gap of 18 um each, the east margin of 25 um and a halo, 147.9 um in all, which fits the 149.7 um
+that 1.5:1 gives.
+
 7. Budgets
 ==========
 

@@ -53,10 +53,14 @@ export ADDER_MAP_FILE     =
 # Floorplan
 # ------------------------------------------------------------------
 
-# The outline is measured from the synthesised netlist by
-# flow/floorplan.py until RTL freeze, and typed in here from then on.
+# flow/floorplan.py still measures the area and writes outline.mk, which
+# the floorplan check reads. The outline itself was fixed at RTL freeze
+# from that measurement (run 003): core 149.688 x 224.370 um, 1.50:1, at
+# 54.0% starting utilisation.
 AGG_OUTLINE            = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
 -include $(AGG_OUTLINE)
+export DIE_AREA        = 0 0 154.008 228.69
+export CORE_AREA       = 2.16 2.16 151.848 226.53
 
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/macro_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(AGG_ROOT)/flow/scripts/pins.tcl
