@@ -1,0 +1,132 @@
+# ==================================================================
+# eco.tcl : timing repair on the routed block
+# ==================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] back_figures.tcl]
+source $::env(PLATFORM_DIR)/vt_share.tcl
+
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set output_odb $::env(AGG_ECO_RESULTS)/6_1_fill.odb
+set output_sdc $::env(AGG_ECO_RESULTS)/6_1_fill.sdc
+
+# ------------------------------------------------------------------
+# Parasitics of each corner
+# ------------------------------------------------------------------
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(AGG_ECO_SPEF_[string toupper $corner])
+}
+
+agg_report_open 7_eco_agg.rpt
+agg_report_slack routed
+
+set violated 0
+foreach corner $::env(CORNERS) {
+  lassign [agg_corner_slack $corner] setup tns hold
+  if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
+    set violated 1
+  }
+}
+
+# A block that meets timing is written out unchanged.
+if {!$violated} {
+  agg_report "nothing to repair, database unchanged"
+  agg_report_close
+  write_db $output_odb
+  write_sdc -no_timestamp $output_sdc
+  exit
+}
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(AGG_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+repair_timing_helper
+
+# Only new and resized cells may move, so every other cell is locked for
+# the legalizer and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell are removed, so that
+# the incremental routes reconnect them.
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# ------------------------------------------------------------------
+# Route, fill and supplies
+# ------------------------------------------------------------------
+
+set m7_obstructions 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    incr m7_obstructions
+  }
+}
+if {!$m7_obstructions} {
+  source $::env(PLATFORM_DIR)/m7_reservation.tcl
+  reserve_m7_tracks
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+set slvt_percent [check_slvt_share]
+agg_report "%-24s %d" changed_cells $changed
+agg_report "%-24s %d" rerouted_nets [dict size $touched]
+agg_report "%-24s %.1f" slvt_percent $slvt_percent
+agg_report_close
+
+write_db $output_odb
+write_sdc -no_timestamp $output_sdc
