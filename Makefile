@@ -53,5 +53,12 @@ ci: model-test unit bench-mutants early
 # Whole sign-off run
 # ------------------------------------------------------------------
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/agg
+# The command's verdict and the project's own checks both run, and the
+# target fails when either fails.
+FINAL_ODB = build/flow/results/asap7/agg/base_eco/6_final.odb
+
+signoff: flow-eco
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/agg || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_FINAL=$(FINAL_ODB) || status=1; \
+	exit $$status

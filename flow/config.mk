@@ -90,4 +90,4 @@ export POST_DETAIL_PLACE_TCL  = $(AGG_ROOT)/flow/scripts/place_connect.tcl
 # Run control
 # ------------------------------------------------------------------
 
-export NUM_CORES           ?= 4
+export NUM_CORES           ?= 8

@@ -6,7 +6,8 @@ AGG_ROOT     ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME    ?= /opt/orfs/flow
 WORK_HOME    ?= $(AGG_ROOT)/build/flow
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 4
+# Pinned, because the placer and router give other results at another count.
+NUM_CORES    ?= 8
 FLOW_ARGS    ?=
 
 SHELL        := /bin/bash

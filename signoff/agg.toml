@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/agg/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/agg/base/6_final.odb"
-gds   = "build/flow/results/asap7/agg/base/6_final.gds"
+odb   = "build/flow/results/asap7/agg/base_eco/6_final.odb"
+gds   = "build/flow/results/asap7/agg/base_eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
