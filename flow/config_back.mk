@@ -2,12 +2,14 @@
 # config_back.mk : ORFS settings from clock tree to final report
 # ==================================================================
 
+# Taken before config.mk is read, since that file includes others and the
+# last file read would then be one of them.
+AGG_BACK_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts
+
 # Read alone, this file brings in the placement settings first.
 ifeq ($(origin DESIGN_NICKNAME),undefined)
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 endif
-
-AGG_BACK_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts
 
 # The SDC path under a name of its own, because ORFS unsets SDC_FILE after
 # synthesis and the hooks read the SDC again once the tree is built.
