@@ -18,8 +18,9 @@ utilisation (doc/plan.rst, section 6.4).
 
 The table below gives each target of the specification against the figure
 measured, with the run and commit that produced it. The block is **not
-signed off**: only placement has been run so far, and no whole sign-off run
-has been made.
+signed off**. The flow has run through the clock tree and global route
+(run 004); detailed routing, GDS and a whole sign-off run are still open,
+so no figure below comes from extracted parasitics.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -28,14 +29,16 @@ has been made.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, 6537f87 |
 | Coverage | 90% lines and branches | passes | sign-off `coverage`, 6537f87 |
 | Cell count | about 50,000 | 39,797 at synthesis, 49,695 placed | runs 001 and 003, 65a84e5 |
-| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +56.4 ps at placement | run 003, 65a84e5 |
-| Hold at FF | >= 0 | not run | |
+| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +56.4 ps placed, +3.2 ps after the tree, +0.3 ps at global route | runs 003 and 004, 65a84e5 |
+| Hold at FF | >= 0 | +4.6 ps after the tree, +4.7 ps at global route | run 004, 65a84e5 |
+| Hold buffers | 3,500 budgeted | 9,628, a miss (scan shift paths) | run 004, 65a84e5 |
+| Stage margins | flow/stage_margins.tsv | clock tree +3.2 ps against +30 ps, a miss | run 004 |
 | SLVT share | at most 32% of instances | 4.1% placed | run 003, 65a84e5 |
 | Starting utilisation | 54% | 54.0% | run 003, 65a84e5 |
 | Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
 | Static IR drop | 2.5% on VDD and VSS | not run | |
 | RC correlation | within 10% median, M2 to M7 | not run | |
-| WNS at global route against sign-off | within 30 ps | not run | |
+| WNS at global route against sign-off | within 30 ps | not run: no sign-off timing yet | |
 
 Open items and misses are listed in `signoff/pending`.
 
