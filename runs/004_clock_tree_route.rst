@@ -67,3 +67,22 @@ through all 16 chains (10,414 scan flops) with the hold buffers in place.
 ``scripts/reset_xsim.py`` on the synthesised netlist saw no control output
 unknown in 2,000 cycles after reset, with ``s_axis_tready`` high at cycle
 260.
+
+4. Detailed route, not finished
+===============================
+
+Detailed routing (``make flow-final``, 8 threads) started at 08:10 with no
+global-route overflow and the M7 reservation obstructions added. The
+router's violation count after each iteration was as below, and the run
+was still in its fifth iteration when this record was written, two hours
+in. Fill, the final report with extracted parasitics, GDS and the ECO have
+not run, so no routed slack, IR drop, DRC or LVS figure exists yet.
+
+=========  ============
+Iteration  Violations
+=========  ============
+0          18,776
+1          2,428
+2          1,638
+3          87
+=========  ============

@@ -18,5 +18,5 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 001   2026-12-25  6537f87    synthesis   \-      \-         \-      \-        \-     5,821   001_trial_synthesis.rst
 002   2026-12-25  6537f87    placement   +4.1    0          \-      \-        \-     \-      002_placed.png
 003   2026-12-25  65a84e5    placement   +56.4   0          \-      \-        \-     7,285   003_placed_freeze.rst
-004   2026-12-25  65a84e5    global rt.  +0.3    0          +4.7    0         \-     \-      004_clock_tree_route.rst
+004   2026-12-25  65a84e5    global rt.  +0.3    0          +4.7    0         87     \-      004_clock_tree_route.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================

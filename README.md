@@ -19,8 +19,10 @@ utilisation (doc/plan.rst, section 6.4).
 The table below gives each target of the specification against the figure
 measured, with the run and commit that produced it. The block is **not
 signed off**. The flow has run through the clock tree and global route
-(run 004); detailed routing, GDS and a whole sign-off run are still open,
-so no figure below comes from extracted parasitics.
+(run 004). Detailed routing had come down to 87 violations after four of
+its iterations and had not finished; GDS, the ECO and a whole sign-off
+run are still open, so no figure below comes from extracted parasitics.
+The figures are from the RTL frozen at commit 65a84e5.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
