@@ -54,11 +54,15 @@ ci: model-test unit bench-mutants early
 # ------------------------------------------------------------------
 
 # The command's verdict and the project's own checks both run, and the
-# target fails when either fails.
-FINAL_ODB = build/flow/results/asap7/agg/base_eco/6_final.odb
+# target fails when either fails. Another flow variant is judged with
+# FLOW_VARIANT=NAME, its report then in build/signoff/agg-NAME.
+SIGNOFF_OUT = build/signoff/agg$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
+FINAL_ODB   = build/flow/results/asap7/agg/$(FLOW_VARIANT)_eco/6_final.odb
 
 signoff: flow-eco
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/agg || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS_FINAL=$(FINAL_ODB) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -D eco=$(FLOW_VARIANT)_eco \
+	  --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_FINAL=$(FINAL_ODB) CHECKS_VARIANT=$(FLOW_VARIANT) \
+	  CHECKS_SIGNOFF=$(SIGNOFF_OUT)/report.json CHECKS_WORK=build/checks/$(FLOW_VARIANT) || status=1; \
 	exit $$status

@@ -5,10 +5,17 @@
 include = "signoff/agg.limits.toml"
 design  = "design.json"
 
+# The flow variant judged: make signoff passes FLOW_VARIANT as -D
+# variant=NAME and its ECO variant as -D eco=NAME_eco, under which the
+# flow writes the final layout.
+[vars]
+variant = "base"
+eco     = "base_eco"
+
 [files]
-synth = "build/flow/results/asap7/agg/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/agg/base_eco/6_final.odb"
-gds   = "build/flow/results/asap7/agg/base_eco/6_final.gds"
+synth = "build/flow/results/asap7/agg/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/agg/$eco/6_final.odb"
+gds   = "build/flow/results/asap7/agg/$eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
