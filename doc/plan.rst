@@ -197,6 +197,19 @@ output, so the data is inverted at every flop, and the scan shift simulation all
 Clock gates are ``ICGx*`` cells behind ``agg_clock_gate``, with SE driven by ``scan_en``, on the
 row buffer entries, the adder pipeline registers and the configuration registers.
 
+Once the clock tree is built, each chain keeps its flops but is ordered again
+(``flow/scripts/scan_reorder.tcl``): leaf by leaf in falling order of clock arrival at the
+fast corner, nearest first among the leaves that arrive within 5 ps of the latest left, and by
+nearest neighbour within a leaf. No link then runs from an early leaf to a later one by more
+than 5 ps, so the shift paths need few hold buffers. In run 004, stitched by location only,
+2,159 links ran from an earlier leaf to a later one and took 8,491 of the 9,628 hold buffers.
+The order costs scan wire: about 19 mm of Manhattan distance along the chains became about
+50 mm on the same placement. A chain still never ends on a synchronizer's first stage.
+
+From the clock tree on, the flow reads ``constraints/agg_flow.sdc``, in which ``scan_en`` is
+free, so that repair buffers its net (over 10,000 SE pins) and times the shift paths. Placement
+reads the functional SDC, in which ``scan_en`` is held at 0.
+
 6. Floorplan
 ============
 

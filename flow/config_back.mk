@@ -11,9 +11,13 @@ ifeq ($(origin DESIGN_NICKNAME),undefined)
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 endif
 
-# The SDC path under a name of its own, because ORFS unsets SDC_FILE after
-# synthesis and the hooks read the SDC again once the tree is built.
-export AGG_FLOW_SDC = $(SDC_FILE)
+# The SDC that the hooks read once the tree is built, under a name of its
+# own because ORFS unsets SDC_FILE after synthesis. It is the flow's SDC,
+# with scan_en free, so that repair from the tree on buffers its net (over
+# 10,000 SE pins, left as one net in run 004, where the functional SDC held
+# it constant) and times the shift paths too. Placement keeps the
+# functional SDC, since its timing-driven weights are for capture paths.
+export AGG_FLOW_SDC = $(AGG_ROOT)/constraints/agg_flow.sdc
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -25,6 +29,14 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export AGG_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export AGG_SRAM_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
 export AGG_SRAM_CLOCK_LEAD_PS = 35
+
+# Useful skew on the adder array. After the tree of run 006, the
+# operand registers (u_operand_gate) reached the first array stage
+# (u_gate_stage1) with +1.4 ps at the slow corner, while that stage's
+# branch came 29 ps before theirs; stage 1 launched into stage 2 with
+# +25.4 ps and stage 2 into stage 3 with +72.9 ps. Moving stage 1 later by
+# 24 ps and stage 2 by 23 ps leaves about +24 ps on each of the three.
+export AGG_GATE_DELAYS_PS = u_array.u_gate_stage1.u_icg 24 u_array.u_gate_stage2.u_icg 23
 
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again with the
 # propagated tree, so that port budgets count from the built clock.

@@ -147,6 +147,96 @@ foreach inst_name [dict keys $srams] {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# Gated branches moved later
+# ------------------------------------------------------------------
+
+# AGG_GATE_DELAYS_PS pairs a clock gate with the delay in ps at the slow
+# corner by which the registers behind it are to be clocked later than the
+# tree builder left them (config_back.mk gives the reason). Buffers go in
+# series at the gate's output until the mean arrival of its registers has
+# moved by the delay, to within half a buffer.
+proc agg_gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master_name] && [[$iterm getMTerm] getName] eq "A"} {
+        # The tree builder's dummy loads leave their output unconnected.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+        lappend pins [$inst getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc agg_mean_arrival {names clock_pins corner} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [agg_clock_arrival [dict get $clock_pins $name] $corner]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+set register_clock_pins [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    dict set register_clock_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+  }
+}
+set setup_corner [lindex $::env(CORNERS) 0]
+set gate_delays {}
+set index 0
+foreach {gate_name delay} $::env(AGG_GATE_DELAYS_PS) {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "gate delay: no clock gate $gate_name"
+  }
+  set registers [agg_gate_registers $gate]
+  if {![llength $registers]} {
+    error "gate delay: no register behind $gate_name"
+  }
+  set start [agg_mean_arrival $registers $register_clock_pins $setup_corner]
+  set moved 0.0
+  set stage_delay 15.0
+  set buffers 0
+  while {$delay - $moved > $stage_delay / 2 && $buffers < 6} {
+    set output [[$gate findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $::env(AGG_SRAM_CLOCK_BUFFER) -net [$output getName] \
+      -location [agg_pin_location [$gate findITerm GCLK]] \
+      -buffer_name gate_delay_$index -net_name gate_delay_${index}_net
+    estimate_parasitics -placement
+    set last $moved
+    set moved [expr {[agg_mean_arrival $registers $register_clock_pins $setup_corner] - $start}]
+    set stage_delay [expr {max(1.0, $moved - $last)}]
+    incr buffers
+    incr index
+  }
+  lappend gate_delays [list $gate_name [llength $registers] $delay $moved $buffers]
+  puts [format "Gate delay: %s, %d registers moved %.1f ps later with %d buffers (asked %.1f)" \
+    $gate_name [llength $registers] $moved $buffers $delay]
+}
+
+# ------------------------------------------------------------------
+# Scan chains in clock order
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
+set scan_reorder [scan_reorder_chains $hold_corner]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------
 
@@ -213,6 +303,14 @@ dict for {inst_name sram} $srams {
     [dict get $sram tap] [dict get $sram level] [dict get $sram delays]
 }
 agg_report ""
+foreach entry $gate_delays {
+  agg_report "gate_delay %s: %d registers, asked %.1f ps, moved %.1f ps, %d buffers" {*}$entry
+}
+agg_report "%-24s %d" scan_chains_reordered [dict get $scan_reorder chains]
+agg_report "%-24s %.0f" scan_wire_before_um [dict get $scan_reorder wire_before]
+agg_report "%-24s %.0f" scan_wire_after_um [dict get $scan_reorder wire_after]
+agg_report "%-24s %d" scan_late_links_before [dict get $scan_reorder late_before]
+agg_report "%-24s %d" scan_late_links_after [dict get $scan_reorder late_after]
 agg_report "%-24s %d" hold_buffers $hold_buffers
 agg_report "%-24s %d" hold_buffers_at_sram $sram_hold_buffers
 agg_report "%-24s %d" other_repair_cells $other_cells
