@@ -197,18 +197,21 @@ output, so the data is inverted at every flop, and the scan shift simulation all
 Clock gates are ``ICGx*`` cells behind ``agg_clock_gate``, with SE driven by ``scan_en``, on the
 row buffer entries, the adder pipeline registers and the configuration registers.
 
-Once the clock tree is built, each chain keeps its flops but is ordered again
-(``flow/scripts/scan_reorder.tcl``): leaf by leaf in falling order of clock arrival at the
-fast corner, nearest first among the leaves that arrive within 5 ps of the latest left, and by
-nearest neighbour within a leaf. No link then runs from an early leaf to a later one by more
-than 5 ps, so the shift paths need few hold buffers. In run 004, stitched by location only,
-2,159 links ran from an earlier leaf to a later one and took 8,491 of the 9,628 hold buffers.
-The order costs scan wire: about 19 mm of Manhattan distance along the chains became about
-50 mm on the same placement. A chain still never ends on a synchronizer's first stage.
+Once the clock tree is built, the chains are stitched again (``flow/scripts/scan_reorder.tcl``).
+The flops of each clock are ordered along one walk of its tree, taking the subtrees of each
+node in falling order of mean clock arrival at the fast corner, and flops on one net by nearest
+neighbour. The order is cut into that clock's chains, each keeping its length. Consecutive flops
+then share most of their clock path, so that neither skew nor the on-chip variation of the
+clock below the point where two branches part (the SDC's 5% derates, about 30 ps for branches
+that part near the root) calls for hold buffers on the SI pins. In run 004, stitched by
+location only, the shift paths took 8,491 of the 9,628 hold buffers. A chain still never ends
+on a synchronizer's first stage.
 
 From the clock tree on, the flow reads ``constraints/agg_flow.sdc``, in which ``scan_en`` is
-free, so that repair buffers its net (over 10,000 SE pins) and times the shift paths. Placement
-reads the functional SDC, in which ``scan_en`` is held at 0.
+free, so that repair buffers its net (over 10,000 SE pins), which run 004 left as one net.
+``scan_en`` is static within each mode, and sign-off holds it at 0 in ``func`` and 1 in
+``shift``, so the flow sets a false path from it and repair treats only its slew, capacitance
+and fanout. Placement reads the functional SDC, in which ``scan_en`` is held at 0.
 
 6. Floorplan
 ============

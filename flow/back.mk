@@ -49,14 +49,25 @@ flow-grt: flow-cts
 # ------------------------------------------------------------------
 
 # The global route keeps its database when congestion is left, so that it
-# can be inspected. Its report then holds a non-zero overflow, and detailed
-# routing is not started.
+# can be inspected, and detailed routing is then not started. Overflow is
+# the router's own final figure, the total of its last congestion table
+# (every layer), together with any congestion left by the incremental
+# routes after repair, which write a report only when they leave some. The
+# report file of the first route is not used: it lists 2D edges before the
+# router's last layer assignment, and in run 006 it named edges with a
+# 2D overflow of 1 where the router's final table gave 0 on every layer.
+GRT_LOG    = $(FLOW_LOGS)/5_1_grt.log
 GRT_REPORT = $(FLOW_REPORTS)/5_1_grt_agg.rpt
 
 flow-route: flow-grt
-	@overflow=$$(sed -n 's/^overflow *//p' $(GRT_REPORT)); \
-	if [ "$$overflow" != 0 ]; then \
-	  echo "flow-route: global route overflow '$$overflow' in $(GRT_REPORT), detailed route not started" >&2; \
+	@overflow=$$(awk '/^Total +[0-9]/ {total = $$NF} END {print total}' $(GRT_LOG)); \
+	left=$$(cat /dev/null $(wildcard $(FLOW_REPORTS)/congestion_post_*.rpt) | grep -c 'overflow:[1-9]' || true); \
+	if [ -z "$$overflow" ]; then \
+	  echo "flow-route: no final congestion table in $(GRT_LOG), detailed route not started" >&2; \
+	  exit 1; \
+	fi; \
+	if [ "$$overflow" != 0 ] || [ "$$left" != 0 ]; then \
+	  echo "flow-route: global route overflow $$overflow, $$left edges left after repair, detailed route not started" >&2; \
 	  exit 1; \
 	fi
 	$(STAMP) $(FLOW_STAMPS)/route $(FLOW_RESULTS)/5_route.odb "$(SETTINGS)" $(ROUTE_INPUTS) -- \

@@ -240,8 +240,18 @@ estimate_parasitics -placement
 # Constraints on the built tree
 # ------------------------------------------------------------------
 
-# Port delays move to the mean register arrival once the tree exists.
+# Port delays move to the mean register arrival once the tree exists. The
+# flow's SDC leaves scan_en free, and read_sdc adds to the constraints
+# already loaded, so the functional SDC's case analysis is taken off first.
+unset_case_analysis [get_ports scan_en]
 read_sdc $::env(AGG_FLOW_SDC)
+
+# scan_en is static within each mode: sign-off holds it at 0 in func and at
+# 1 in shift by case analysis, so no transition of it is ever timed there.
+# The flow leaves it free only so that repair buffers its net (slew,
+# capacitance and fanout, which are not path checks), and its paths are
+# not timed, which at 1 GHz would only spend repair on the SE pins.
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -3,17 +3,24 @@
 # ==================================================================
 
 # The chains are stitched by location after global placement, before the
-# tree exists. A link from a flop on a late clock leaf to one on an early
-# leaf then needs hold buffers on the SI pin, and in run 004 such links
-# took 8,491 of the 9,628 hold buffers. Once the tree is built, each chain
-# keeps its flops but is ordered by falling clock arrival at the hold
-# corner, leaf by leaf, so that no link runs from an earlier leaf to a
-# later one by more than the window below. Within a leaf, and among leaves
-# inside the window, the order follows location.
+# tree exists. A link between flops on different branches of the tree then
+# needs hold buffers on the SI pin: for the skew between the branches and
+# for the on-chip variation of their clock paths below the point where
+# they part, which the derates of the SDC (5% each way) make about 30 ps
+# for branches that part near the root. In run 004 such links took 8,491
+# of the 9,628 hold buffers. Once the tree is built, the flops of each
+# clock are ordered along one walk of its tree and cut into that clock's
+# chains, each keeping its length, so that consecutive flops share as much
+# clock path as they can and a chain holds whole branches of the tree. At each node the subtrees are
+# taken in falling mean clock arrival at the hold corner, so that a link
+# runs from a later branch to an earlier one. Flops on one net follow each
+# other by nearest neighbour.
 #
 # Sourced by cts_post.tcl before any repair. It uses agg_clock_arrival
 # from back_figures.tcl and writes scan_chains.txt again.
 
+# A link counts as late in the report when its capture flop is clocked
+# more than this after its launch flop.
 set ::scan_reorder_window_ps 5.0
 
 # Centre of an instance in um
@@ -139,69 +146,98 @@ proc scan_reorder_length {start members} {
   return $length
 }
 
-# New order of one chain: leaves by falling arrival, nearest first among
-# the leaves inside the window, and nearest neighbour within a leaf
-proc scan_reorder_order {start members arrivals} {
-  set leaves [dict create]
-  foreach inst $members {
-    set arrival [dict get $arrivals [$inst getName]]
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend leaves $leaf [list $inst $arrival [scan_reorder_location $inst]]
-  }
-  set groups {}
-  dict for {leaf flops} $leaves {
-    set sum 0.0
-    set x 0.0
-    set y 0.0
-    foreach flop $flops {
-      set sum [expr {$sum + [lindex $flop 1]}]
-      set x [expr {$x + [lindex $flop 2 0]}]
-      set y [expr {$y + [lindex $flop 2 1]}]
+# Clock drivers from the root down to a flop: buffers, inverters and
+# clock gates, by instance name
+proc scan_reorder_clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
     }
-    set count [llength $flops]
-    lappend groups [list $leaf [expr {$sum / $count}] [list [expr {$x / $count}] [expr {$y / $count}]] $flops]
+    set source [$driver getInst]
+    set path [linsert $path 0 [$source getName]]
+    set master_name [[$source getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
   }
+  return $path
+}
 
-  set order {}
-  set here $start
-  while {[llength $groups]} {
-    set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
-    set best -1
-    set best_distance 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      set group [lindex $groups $i]
-      if {[lindex $group 1] < $latest - $::scan_reorder_window_ps} {
-        continue
-      }
-      set distance [scan_reorder_distance $here [lindex $group 2]]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $i
-        set best_distance $distance
-      }
+proc scan_reorder_mean {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [lindex $flop 1]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# Visit the part of the tree below a node, depth levels from the root, with
+# flops given as {inst arrival location path}. The flops on the node's own
+# output and each subtree below it are items, taken in falling mean
+# arrival. Flops on one net follow nearest neighbour from the last one.
+proc scan_reorder_visit {flops depth here_name order_name} {
+  upvar $here_name here
+  upvar $order_name order
+  set direct {}
+  set children [dict create]
+  foreach flop $flops {
+    set path [lindex $flop 3]
+    if {[llength $path] <= $depth} {
+      lappend direct $flop
+    } else {
+      dict lappend children [lindex $path $depth] $flop
     }
-    set flops [lindex $groups $best 3]
-    set groups [lreplace $groups $best $best]
-    while {[llength $flops]} {
+  }
+  set items {}
+  if {[llength $direct]} {
+    lappend items [list [scan_reorder_mean $direct] direct $direct]
+  }
+  dict for {child child_flops} $children {
+    lappend items [list [scan_reorder_mean $child_flops] subtree $child_flops]
+  }
+  foreach item [lsort -real -decreasing -index 0 $items] {
+    lassign $item mean kind item_flops
+    if {$kind eq "subtree"} {
+      scan_reorder_visit $item_flops [expr {$depth + 1}] here order
+      continue
+    }
+    while {[llength $item_flops]} {
       set nearest 0
-      set nearest_distance [scan_reorder_distance $here [lindex $flops 0 2]]
-      for {set i 1} {$i < [llength $flops]} {incr i} {
-        set distance [scan_reorder_distance $here [lindex $flops $i 2]]
+      set nearest_distance [scan_reorder_distance $here [lindex $item_flops 0 2]]
+      for {set i 1} {$i < [llength $item_flops]} {incr i} {
+        set distance [scan_reorder_distance $here [lindex $item_flops $i 2]]
         if {$distance < $nearest_distance} {
           set nearest $i
           set nearest_distance $distance
         }
       }
-      lappend order [lindex $flops $nearest 0]
-      set here [lindex $flops $nearest 2]
-      set flops [lreplace $flops $nearest $nearest]
+      lappend order [lindex $item_flops $nearest 0]
+      set here [lindex $item_flops $nearest 2]
+      set item_flops [lreplace $item_flops $nearest $nearest]
     }
   }
-  return $order
 }
 
-# ------------------------------------------------------------------
-# Reorder every chain
-# ------------------------------------------------------------------
+# New order of one chain: a walk of the clock tree, so that consecutive
+# flops share as much of their clock path as possible
+proc scan_reorder_order {start members arrivals} {
+  set flops {}
+  foreach inst $members {
+    lappend flops [list $inst [dict get $arrivals [$inst getName]] [scan_reorder_location $inst] \
+      [scan_reorder_clock_path $inst]]
+  }
+  set here $start
+  set order {}
+  scan_reorder_visit $flops 0 here order
+  return $order
+}
 
 # Links whose capture flop is clocked more than the window after its
 # launch flop, and the sum of those excesses in ps
@@ -231,15 +267,17 @@ proc scan_reorder_chains {corner} {
     error "scan_reorder: no scan_in port"
   }
 
-  # First pass, on the unchanged netlist: members, arrivals and new order
-  # of every chain, so that timing is not updated between chains.
+  # First pass, on the unchanged netlist: members, clock arrivals, ports
+  # and scan_out loads of every chain, so that timing is not updated
+  # between chains.
   set plans {}
+  set arrivals [dict create]
+  set clocks {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [scan_reorder_members $block $chain]
     if {![llength $members]} {
       error "scan_reorder: chain $chain is empty"
     }
-    set arrivals [dict create]
     foreach inst $members {
       if {![dict exists $registers [$inst getName] clock_pin]} {
         error "scan_reorder: [$inst getName] has no timed clock pin"
@@ -250,35 +288,65 @@ proc scan_reorder_chains {corner} {
       }
       dict set arrivals [$inst getName] $arrival
     }
+    set clock [dict get $registers [[lindex $members 0] getName] clock]
+    foreach inst $members {
+      if {[dict get $registers [$inst getName] clock] ne $clock} {
+        error "scan_reorder: chain $chain holds flops of two clocks"
+      }
+    }
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set box [[lindex [$in_port getBPins] 0] getBBox]
     set start [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set out_load [scan_reorder_out_load $block $chain [[[lindex $members end] findITerm QN] getNet]]
-
-    set order [scan_reorder_order $start $members $arrivals]
-    if {[lsort $order] ne [lsort $members]} {
-      error "scan_reorder: chain $chain changed its flops"
-    }
-    if {[llength $order] >= 2 && [scan_reorder_first_stage [lindex $order end] $registers]} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-    }
-    if {[scan_reorder_first_stage [lindex $order end] $registers]} {
-      error "scan_reorder: chain $chain would end on a synchronizer first stage"
-    }
-    lappend plans [dict create members $members order $order arrivals $arrivals start $start \
+    lappend plans [dict create members $members clock $clock start $start \
       in_net [$in_port getNet] out_load $out_load]
+  }
+
+  # New membership: the flops of each clock in the order of one walk of its
+  # tree, cut into that clock's chains with their lengths kept, so that a
+  # chain holds whole branches of the tree.
+  foreach clock $clocks {
+    set ids {}
+    set flops {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      if {[dict get [lindex $plans $chain] clock] eq $clock} {
+        lappend ids $chain
+        set flops [concat $flops [dict get [lindex $plans $chain] members]]
+      }
+    }
+    set order [scan_reorder_order [dict get [lindex $plans [lindex $ids 0]] start] $flops $arrivals]
+    if {[lsort $order] ne [lsort $flops]} {
+      error "scan_reorder: the walk of $clock lost or added flops"
+    }
+    set offset 0
+    foreach chain $ids {
+      set plan [lindex $plans $chain]
+      set count [llength [dict get $plan members]]
+      set part [lrange $order $offset [expr {$offset + $count - 1}]]
+      incr offset $count
+      if {[llength $part] >= 2 && [scan_reorder_first_stage [lindex $part end] $registers]} {
+        set part [concat [lrange $part 0 end-2] [lindex $part end] [lindex $part end-1]]
+      }
+      if {[scan_reorder_first_stage [lindex $part end] $registers]} {
+        error "scan_reorder: chain $chain would end on a synchronizer first stage"
+      }
+      dict set plan order $part
+      lset plans $chain $plan
+    }
   }
 
   # Second pass: each SI pin to the QN net of the flop before it, and the
   # scan_out load to the new last flop.
-  set totals {wire_before 0.0 wire_after 0.0 late_before 0 late_after 0}
-  set lines {}
+  # Every chain is restitched before any is read back, since a flop's QN
+  # net keeps its old successor's SI pin until that flop is moved.
   for {set chain 0} {$chain < $chains} {incr chain} {
     set plan [lindex $plans $chain]
-    set order [dict get $plan order]
     set net [dict get $plan in_net]
-    foreach inst $order {
+    foreach inst [dict get $plan order] {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $net
@@ -287,14 +355,21 @@ proc scan_reorder_chains {corner} {
     set out_load [dict get $plan out_load]
     $out_load disconnect
     $out_load connect $net
+  }
+
+  set totals {wire_before 0.0 wire_after 0.0 late_before 0 late_after 0}
+  set lines {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set plan [lindex $plans $chain]
+    set order [dict get $plan order]
     if {[scan_reorder_members $block $chain] ne $order} {
       error "scan_reorder: chain $chain reads back in another order"
     }
 
     set before [scan_reorder_length [dict get $plan start] [dict get $plan members]]
     set after [scan_reorder_length [dict get $plan start] $order]
-    lassign [scan_reorder_late_links [dict get $plan members] [dict get $plan arrivals]] late_before excess_before
-    lassign [scan_reorder_late_links $order [dict get $plan arrivals]] late_after excess_after
+    lassign [scan_reorder_late_links [dict get $plan members] $arrivals] late_before excess_before
+    lassign [scan_reorder_late_links $order $arrivals] late_after excess_after
     dict incr totals late_before $late_before
     dict incr totals late_after $late_after
     dict set totals wire_before [expr {[dict get $totals wire_before] + $before}]
