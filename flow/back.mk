@@ -87,23 +87,26 @@ flow-final: flow-route
 # else the final report's OpenRCX extraction. Slack under ECO_SLACK_PS at
 # any corner starts a repair.
 ECO_SLACK_PS  ?= 0
+# ECO_ROUTE=0 stops the ECO after the threshold swap, before any repair
+# that needs routing.
+ECO_ROUTE     ?= 1
 ECO_VARIANT   = $(FLOW_VARIANT)_eco
 ECO_RESULTS   = $(WORK_HOME)/results/asap7/agg/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
-ECO_INPUTS    = $(BACK_COMMON) $(FLOW_STAMPS)/final $(BACK_SCRIPTS)/eco.tcl \
+ECO_INPUTS    = $(BACK_COMMON) $(FLOW_STAMPS)/final $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_vt_swap.tcl \
                 $(BACK_SCRIPTS)/final_post.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 
 .PHONY: flow-eco do-flow-eco
 flow-eco: flow-final
-	$(STAMP) $(FLOW_STAMPS)/eco $(ECO_RESULTS)/6_final.gds "$(SETTINGS) $(ECO_SLACK_PS)" $(ECO_INPUTS) -- \
+	$(STAMP) $(FLOW_STAMPS)/eco $(ECO_RESULTS)/6_final.gds "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_ROUTE)" $(ECO_INPUTS) -- \
 	  $(MAKE) -f $(AGG_ROOT)/flow/back.mk do-flow-eco
 
 do-flow-eco:
 	mkdir -p $(ECO_RESULTS)
 	$(BACK_ORFS) run RUN_SCRIPT=$(BACK_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  AGG_ECO_RESULTS=$(ECO_RESULTS) AGG_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) AGG_ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	  AGG_ECO_SLACK_PS=$(ECO_SLACK_PS)
+	  AGG_ECO_SLACK_PS=$(ECO_SLACK_PS) AGG_ECO_ROUTE=$(ECO_ROUTE)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(BACK_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -26,13 +26,16 @@ def signoff_setup_slack(path):
     figures = dict(report.get("figures", {}))
     for check in report.get("checks", {}).values():
         if isinstance(check, dict):
-            figures.update(check.get("figures", {}))
+            for name, value in check.get("figures", {}).items():
+                figures.setdefault(name, value)
+    # Checks may give a figure per item as a table; only plain numbers count.
     functional = {name: value for name, value in figures.items()
-                  if re.fullmatch(r"setup_slack_func_\w+_ns", name) and value is not None}
+                  if re.fullmatch(r"setup_slack_func_\w+_ns", name)
+                  and isinstance(value, (int, float)) and not isinstance(value, bool)}
     if functional:
         name = min(functional, key=functional.get)
         return 1000 * float(functional[name]), name
-    if figures.get("setup_slack_ns") is not None:
+    if isinstance(figures.get("setup_slack_ns"), (int, float)):
         return 1000 * float(figures["setup_slack_ns"]), "setup_slack_ns"
     fail(f"{path} gives no setup_slack_ns or setup_slack_func_*_ns (verdict {report.get('verdict')})")
 

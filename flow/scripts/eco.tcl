@@ -41,6 +41,45 @@ if {!$violated} {
 }
 
 # ------------------------------------------------------------------
+# Threshold swap
+# ------------------------------------------------------------------
+
+# Hold misses are first mended by swapping cells one threshold slower,
+# which needs no routing. A swap drops the parasitics of the cell's nets,
+# so they are read again before timing is judged.
+source [file join [file dirname [info script]] eco_vt_swap.tcl]
+set hold_corner [lindex $::env(CORNERS) end]
+set swapped [agg_vt_swap_hold $hold_corner [expr {$::env(AGG_ECO_SLACK_PS) + 5}] 40 6]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(AGG_ECO_SPEF_[string toupper $corner])
+}
+agg_report "%-24s %d" threshold_swaps $swapped
+agg_report_slack swapped
+
+set violated 0
+foreach corner $::env(CORNERS) {
+  lassign [agg_corner_slack $corner] setup tns hold
+  if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
+    set violated 1
+  }
+}
+
+# With AGG_ECO_ROUTE = 0 the ECO ends here, so that a swap can be judged
+# without a detailed route. Unset, it counts as 1.
+set eco_route [expr {[info exists ::env(AGG_ECO_ROUTE)] ? $::env(AGG_ECO_ROUTE) : 1}]
+if {!$violated || !$eco_route} {
+  if {$violated} {
+    agg_report "misses left; repair that needs routing not run (AGG_ECO_ROUTE = 0)"
+  } else {
+    agg_report "met after the threshold swap, wires unchanged"
+  }
+  agg_report_close
+  write_db $output_odb
+  write_sdc -no_timestamp $output_sdc
+  exit
+}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 

@@ -8,7 +8,9 @@ rounds the row to BF16 and multicasts it over a 128-bit AXI4-Stream egress to
 every subscriber of the row's group. It is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros and about 50,000 standard cells.
 
-![placed block](runs/003_placed.png)
+![routed block, run 005](runs/005_routed.png)
+
+The picture is the routed block of run 005 (runs/005_routed_signoff.rst).
 
 ## Status
 
@@ -16,33 +18,40 @@ The RTL is frozen at commit 65a84e5. The outline is fixed: die 154.008 x
 228.690 um (35,220 um2), core 149.688 x 224.370 um (1.50:1), 54.0% starting
 utilisation (doc/plan.rst, section 6.4).
 
-The table below gives each target of the specification against the figure
-measured, with the run and commit that produced it. The block is **not
-signed off**. The flow has run through the clock tree and global route
-(run 004). Detailed routing had come down to 87 violations after four of
-its iterations and had not finished; GDS, the ECO and a whole sign-off
-run are still open, so no figure below comes from extracted parasitics.
-The figures are from the RTL frozen at commit 65a84e5.
+The block is **not signed off**. Run 005 (frozen RTL, flow of commit
+0841cf6) reached a routed block and a GDS, and a whole `signoff run` in both
+modes gave **SIGNOFF FAIL**: 25 checks pass, and `slack`, `clocks`,
+`electrical` and `record` fail. Its ECO stage was stopped, so the verdict is
+on the database before the ECO. Run 006 (flow of commit 6406d77) stitches the
+scan chains along the clock tree and buffers `scan_en`, the causes of most
+of run 005's misses; it was in detailed routing when this was written
+(runs/006_scan_order.rst).
+
+The table gives each target of the specification against the figure
+measured, with the run and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | bench `workload`, 6537f87 |
-| Testbench | every run passes | 12 of 12 | sign-off `bench`, 6537f87 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, 6537f87 |
-| Coverage | 90% lines and branches | passes | sign-off `coverage`, 6537f87 |
-| Cell count | about 50,000 | 39,797 at synthesis, 49,695 placed | runs 001 and 003, 65a84e5 |
-| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +56.4 ps placed, +3.2 ps after the tree, +0.3 ps at global route | runs 003 and 004, 65a84e5 |
-| Hold at FF | >= 0 | +4.6 ps after the tree, +4.7 ps at global route | run 004, 65a84e5 |
-| Hold buffers | 3,500 budgeted | 9,628, a miss (scan shift paths) | run 004, 65a84e5 |
-| Stage margins | flow/stage_margins.tsv | clock tree +3.2 ps against +30 ps, a miss | run 004 |
-| SLVT share | at most 32% of instances | 4.1% placed | run 003, 65a84e5 |
-| Starting utilisation | 54% | 54.0% | run 003, 65a84e5 |
+| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 005 |
+| Testbench | every run passes | 12 of 12 | sign-off `bench`, run 005 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 005 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 005 |
+| Cell count | about 50,000 | 39,529 at synthesis, 62,728 placed and routed | run 005, 65a84e5 / 0841cf6 |
+| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | -1.0 ps, one endpoint (a miss) | run 005 |
+| Hold, every corner | >= 0 at sign-off | -8.5 ps SS, -8.0 ps FF, SI pins only (a miss) | run 005 |
+| Hold buffers | 3,500 budgeted | 10,451 in run 005 (a miss); 1,744 in run 006 at global route | runs 005, 006 |
+| Clock slew | 60 ps at TT | 84.9 ps on 60 of 10,418 clock pins (a miss) | run 005 |
+| Pin slew | 320 ps | `scan_en` unbuffered, up to 447 ns (a miss, fixed in run 006) | run 005 |
+| Static IR drop | 2.5% on VDD and VSS | 2.498% | run 005 |
+| DRC, LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 005 |
+| Stage margins | flow/stage_margins.tsv | clock tree +3.2 ps against +30 ps (a miss) | run 004/005 |
+| SLVT share | at most 32% of instances | 4.4% | run 005 |
+| Starting utilisation | 54% | 54.0% (62.0% routed) | runs 003, 005 |
 | Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
-| Static IR drop | 2.5% on VDD and VSS | not run | |
-| RC correlation | within 10% median, M2 to M7 | not run | |
-| WNS at global route against sign-off | within 30 ps | not run: no sign-off timing yet | |
+| RC correlation | within 10% median, M2 to M7 | see signoff/pending | run 005 |
+| WNS at global route against sign-off | within 30 ps | +0.3 ps against -1.0 ps | run 005 |
 
-Open items and misses are listed in `signoff/pending`.
+Open items and misses are listed in `signoff/pending`, with their figures.
 
 ## Layout of the repository
 
@@ -75,4 +84,7 @@ signoff/agg.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement with its checks (an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply fails it), the floorplan and
 scan check, and `signoff run --early` on the placed database. `.ci/run` calls
-it. `make signoff` runs the whole sign-off, and `make model` the Murphi models.
+it. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
+the project's own checks (`FLOW_VARIANT=NAME` judges another flow variant,
+with the report in `build/signoff/agg-NAME`); `make model` runs the Murphi
+models.
