@@ -72,35 +72,50 @@ and then started a detailed route of the whole die: iteration 0 was at 40%
 after 9 min with 591 violations and over 21 GB. With run 006's detailed
 route (about 20 GB) beside it, the machine's 47 GB would not have held
 both, so the stage was stopped at 13:58 and no ECO database exists for
-this run. An ECO by threshold swap alone, which needs no routing, was
-tried afterwards on this run's final database: 103 cells one threshold
-slower took hold at FF from -8.0 to -5.5 ps and left 3 paths that no swap
-could reach (``flow/scripts/eco_vt_swap.tcl``).
+this run.
+
+The ECO was then run again with the threshold swap of commit 00ca8f1 and
+``ECO_ROUTE=0`` (``make -f flow/back.mk do-flow-eco ECO_ROUTE=0``), which
+stops before any repair that needs routing. It swapped 103 cells one
+threshold slower (101 in its first round, 2 in its second) and took the
+flow's hold at FF from -8.0 to -5.5 ps and setup at SS from -1.0 to
+-0.7 ps; the final report and GDS of that database are in ``base_eco``,
+the layout that ``signoff/agg.toml`` names by default.
 
 4. Sign-off
 ===========
 
-``signoff run signoff/agg.toml -D variant=base -D eco=base`` (report in
-``build/signoff/agg-run005``) gave **SIGNOFF FAIL**: 25 checks passed,
-``slack``, ``clocks``, ``electrical`` and ``record`` failed, and
-``frozen``, ``antenna``, ``rebuilt``, ``levels`` and ``faults`` were not
-applicable. The failed items:
+``signoff run signoff/agg.toml -D variant=base -D eco=base`` judged the
+database before the ECO (report in ``build/signoff/agg-run005``), and
+``signoff run signoff/agg.toml`` the one after the threshold swap (report
+in ``build/signoff/agg-run005-eco``). Both gave **SIGNOFF FAIL**:
+
+===========  ======  =====================================================
+Database     Passed  Failed
+===========  ======  =====================================================
+before ECO   25      slack, clocks, electrical, record (no row yet)
+after swap   26      slack, clocks, electrical
+===========  ======  =====================================================
+
+``runs/signoff.csv`` holds the figures of the first, written with
+``--record``; the second run's figures lie within 2% of them. The failed
+items:
 
 ==============  ===================================================  ============================================
-Check           Item                                                 Figure
+Check           Item                                                 Figure (before ECO; after swap)
 ==============  ===================================================  ============================================
-slack           setup, func, SS                                      -1.0 ps, 1 of 22,138 endpoints
+slack           setup, func, SS                                      -1.0 ps; -0.7 ps. One endpoint
                                                                      (``u_tracker.beat_data[176]`` to the row
                                                                      buffer's ``stage_word[93]``)
-slack           hold, func and shift, SS / TT / FF                   -8.5 / -7.3 / -8.0 ps; 3 / 4 / 101
-                                                                     endpoints, all SI pins of scan flops
-clocks          clock slew, func and shift, TT                       84.9 ps against 60 ps; 60 of 10,418 clock
+slack           hold, func and shift, SS / TT / FF                   -8.5 / -7.3 / -8.0 ps on 3 / 4 / 101 SI pins;
+                                                                     -1.9 / -0.9 / -2.2 ps on one SI pin, fed
+                                                                     straight from the port ``scan_in[14]``
+clocks          clock slew, func and shift, TT                       84.9 ps against 60 ps on 60 of 10,418 clock
                                                                      pins, in the row buffer's word registers
 electrical      slew, func and shift, SS / TT / FF                   10,472 SE pins over 0.32 ns, up to 447 ns:
                                                                      ``scan_en`` unbuffered
 electrical      port_buffers                                         12 scan ports meet a flop with no buffer
                                                                      (``scan_in[14]``, ``scan_out[0]`` and more)
-record          runs/signoff.csv                                     no row for ``agg`` yet
 ==============  ===================================================  ============================================
 
 Among the checks that passed: DRC (no violation in the 74 windows of 368
@@ -129,5 +144,6 @@ area 8,299 um2, macros 12,299 um2, utilisation 62.0% of the core, wire
   in ``signoff/pending``).
 - Clock slew: the leaves of the row buffer's gated branches drive up to
   about 30 registers over long wires. Not yet addressed.
-- Port buffers: the scan stitch connects the scan ports straight to flops.
-  Not yet addressed.
+- Port buffers: the scan stitch connects the scan ports straight to flops,
+  which also leaves the last hold miss (``scan_in[14]``) out of the swap's
+  reach, since a port has no threshold. Not yet addressed.

@@ -8,7 +8,8 @@ Implementation runs
 
 Each run is listed below with the stage it reached and its figures. Slack
 is the worst setup slack at the SS corner in functional mode, in ps, from
-the flow's own report at the last stage reached. Area is the standard-cell
+the flow's own report at the last stage reached (for run 005, from
+sign-off, before the ECO). Hold is the worst hold slack over the corners. Area is the standard-cell
 area in um2, macros left out. A dash marks a figure that the stage does
 not give.
 
@@ -19,4 +20,6 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 002   2026-12-25  6537f87    placement   +4.1    0          \-      \-        \-     \-      002_placed.png
 003   2026-12-25  65a84e5    placement   +56.4   0          \-      \-        \-     7,285   003_placed_freeze.rst
 004   2026-12-25  65a84e5    global rt.  +0.3    0          +4.7    0         87     \-      004_clock_tree_route.rst
+005   2026-12-25  0841cf6    sign-off    -1.0    -1.0       -8.5    0         0      8,299   005_routed_signoff.rst
+006   2026-12-25  6406d77    global rt.  +1.3    0          +4.9    0         \-     \-      006_scan_order.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================

@@ -19,10 +19,12 @@ The RTL is frozen at commit 65a84e5. The outline is fixed: die 154.008 x
 utilisation (doc/plan.rst, section 6.4).
 
 The block is **not signed off**. Run 005 (frozen RTL, flow of commit
-0841cf6) reached a routed block and a GDS, and a whole `signoff run` in both
-modes gave **SIGNOFF FAIL**: 25 checks pass, and `slack`, `clocks`,
-`electrical` and `record` fail. Its ECO stage was stopped, so the verdict is
-on the database before the ECO. Run 006 (flow of commit 6406d77) stitches the
+0841cf6) reached a routed block and a GDS. Its ECO's buffer repair was
+stopped (a full detailed route), and the threshold-swap ECO of commit 00ca8f1
+ran instead. A whole `signoff run` in both modes on that database gave
+**SIGNOFF FAIL**: 26 checks pass, and `slack` (setup -0.7 ps and hold
+-2.2 ps, one endpoint each), `clocks` (clock slew) and `electrical`
+(`scan_en` unbuffered, scan ports without buffers) fail. Run 006 (flow of commit 6406d77) stitches the
 scan chains along the clock tree and buffers `scan_en`, the causes of most
 of run 005's misses; it was in detailed routing when this was written
 (runs/006_scan_order.rst).
@@ -37,8 +39,8 @@ measured, with the run and commit that produced it.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 005 |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 005 |
 | Cell count | about 50,000 | 39,529 at synthesis, 62,728 placed and routed | run 005, 65a84e5 / 0841cf6 |
-| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | -1.0 ps, one endpoint (a miss) | run 005 |
-| Hold, every corner | >= 0 at sign-off | -8.5 ps SS, -8.0 ps FF, SI pins only (a miss) | run 005 |
+| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | -0.7 ps, one endpoint (a miss) | run 005 with swap ECO |
+| Hold, every corner | >= 0 at sign-off | -2.2 ps FF, one SI pin fed from `scan_in[14]` (a miss); -8.0 ps before the ECO | run 005 with swap ECO |
 | Hold buffers | 3,500 budgeted | 10,451 in run 005 (a miss); 1,744 in run 006 at global route | runs 005, 006 |
 | Clock slew | 60 ps at TT | 84.9 ps on 60 of 10,418 clock pins (a miss) | run 005 |
 | Pin slew | 320 ps | `scan_en` unbuffered, up to 447 ns (a miss, fixed in run 006) | run 005 |
@@ -49,7 +51,7 @@ measured, with the run and commit that produced it.
 | Starting utilisation | 54% | 54.0% (62.0% routed) | runs 003, 005 |
 | Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
 | RC correlation | within 10% median, M2 to M7 | see signoff/pending | run 005 |
-| WNS at global route against sign-off | within 30 ps | +0.3 ps against -1.0 ps | run 005 |
+| WNS at global route against sign-off | within 30 ps | +0.3 ps against -1.0 ps (before the ECO) | run 005 |
 
 Open items and misses are listed in `signoff/pending`, with their figures.
 
