@@ -338,6 +338,14 @@ into the SRAMs lose those 35 ps of setup, which the read request path (over 0.5 
 the write path (about 0.45 ns) absorb. The remaining hold repair, with shift-mode hold on the
 chains, is budgeted at 3,500 cells. All these figures are estimates.
 
+Measured: in run 004/005, with the chains stitched by location before the tree, hold repair
+took 9,628 buffers after the tree and 823 at global route, 8,491 of the first on SI pins, and
+the routed block still missed hold at FF by 8.0 ps on 104 SI pins and one D pin, none at an
+SRAM. With the chains stitched along the tree (section 5.3), run 006 took 1,563 and 181 on the
+same placement. The ECO first swaps cells on the paths that miss hold one threshold slower,
+which changes no wire (``flow/scripts/eco_vt_swap.tcl``); on run 005 it left one miss of
+2.2 ps, on a path from a scan port with no buffer.
+
 7.3 Area and power
 ------------------
 
