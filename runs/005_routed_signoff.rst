@@ -130,7 +130,31 @@ area 8,299 um2, macros 12,299 um2, utilisation 62.0% of the core, wire
 471 mm (M3 152 mm, M5 93 mm, M6 73 mm, M4 69 mm, M2 64 mm, M7 20 mm),
 521,092 vias, clock latency 445 ps and skew 103 ps at SS.
 
-5. Causes and fixes
+5. Own checks
+=============
+
+``make own-checks`` on the database before the ECO (logs in
+``build/checks/run005/final``):
+
+===================  ======  ==================================================================
+Check                Result  Figure
+===================  ======  ==================================================================
+scan_shift           pass    16 chains, 10,414 scan flops, pattern seen at every scan_out
+reset_xsim           pass    no control output unknown after reset (Icarus, four-state)
+rc_correlation       fail    OpenRCX against the flow's layer RC, median per layer: M2 R -23.3%,
+                             M3 R -10.8%, M4 C -11.3%, M7 C +20.1%; M2 C -8.2%, M3 C +3.5%,
+                             M4 R -8.3%, M5 R -1.7% C +7.4%, M6 R +0.3% C +4.4%, M7 R -0.1%
+wns_correlation      fail    the script crashed on the per-item tables of the sign-off report
+                             (fixed in 00ca8f1); run again on the same reports it gave +0.3 ps
+                             at global route against -1.0 ps at sign-off, within 30 ps
+stage_margins        fail    clock tree +3.2 ps (margin +30), detailed route -1.0 ps (+10);
+                             placement +56.4 ps and global route +0.3 ps met
+slvt_share           pass    4.4% of instances (at most 32%)
+m7_reservation       pass    no M7 shape on a reserved track
+floorplan            pass    utilisation, pin sides, macro orientation and regions
+===================  ======  ==================================================================
+
+6. Causes and fixes
 ===================
 
 - ``scan_en`` unbuffered, and the slow router and antenna tails: the flow
