@@ -26,16 +26,24 @@ export AGG_FLOW_SDC = $(AGG_ROOT)/constraints/agg_flow.sdc
 export PRE_CTS_TCL            = $(AGG_BACK_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(AGG_BACK_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 20 um. In run 005 the leaves of the row
+# buffer's gated branches drove 7 to 9 registers each over long wires, and
+# 60 register clock pins read 84.9 ps of slew at TT against sign-off's
+# 60 ps.
+export CTS_CLUSTER_DIAMETER   = 20
 export AGG_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export AGG_SRAM_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
 export AGG_SRAM_CLOCK_LEAD_PS = 35
 
-# Useful skew on the adder array. After the tree of run 006, the
-# operand registers (u_operand_gate) reached the first array stage
-# (u_gate_stage1) with +1.4 ps at the slow corner, while that stage's
-# branch came 29 ps before theirs; stage 1 launched into stage 2 with
-# +25.4 ps and stage 2 into stage 3 with +72.9 ps. Moving stage 1 later by
-# 24 ps and stage 2 by 23 ps leaves about +24 ps on each of the three.
+# Useful skew on the adder array. After the tree, the operand registers
+# (u_operand_gate) reached the first array stage (u_gate_stage1) with
+# +1.4 ps at the slow corner, while that stage's branch came 29 ps before
+# theirs; stage 1 launched into stage 2 with +25.4 ps and stage 2 into
+# stage 3 with +72.9 ps. The pairs below move stage 1 and stage 2 later. In
+# run 006 the buffers moved them by 35.2 and 16.6 ps, and after repair one
+# endpoint of stage 1 was left at +2.2 ps, with hold buffers on its short
+# paths, and the next at +12.8 ps, where without them four endpoints lay
+# between +1.4 and +6 ps.
 export AGG_GATE_DELAYS_PS = u_array.u_gate_stage1.u_icg 24 u_array.u_gate_stage2.u_icg 23
 
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again with the

@@ -317,6 +317,7 @@ foreach entry $gate_delays {
   agg_report "gate_delay %s: %d registers, asked %.1f ps, moved %.1f ps, %d buffers" {*}$entry
 }
 agg_report "%-24s %d" scan_chains_reordered [dict get $scan_reorder chains]
+agg_report "%-24s %d" scan_port_buffers [dict get $scan_reorder port_buffers]
 agg_report "%-24s %.0f" scan_wire_before_um [dict get $scan_reorder wire_before]
 agg_report "%-24s %.0f" scan_wire_after_um [dict get $scan_reorder wire_after]
 agg_report "%-24s %d" scan_late_links_before [dict get $scan_reorder late_before]

@@ -23,6 +23,9 @@
 # more than this after its launch flop.
 set ::scan_reorder_window_ps 5.0
 
+# Cell that buffers each scan port
+set ::scan_reorder_port_buffer BUFx2_ASAP7_75t_R
+
 # Centre of an instance in um
 proc scan_reorder_location {inst} {
   set box [$inst getBBox]
@@ -381,9 +384,57 @@ proc scan_reorder_chains {corner} {
       $chain [llength $order] $before $after $late_before $late_after]
   }
 
+  # Port buffers: the stitch joins the scan ports straight to flops, and
+  # every port of the block meets a buffer first. Each buffer sits at its
+  # port, and the legalizer after repair moves it into a row.
+  set buffer_master [[ord::get_db] findMaster $::scan_reorder_port_buffer]
+  if {$buffer_master eq "NULL"} {
+    error "scan_reorder: no cell $::scan_reorder_port_buffer"
+  }
+  set port_buffers 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach direction {in out} {
+      set port [$block findBTerm "scan_${direction}\[$chain\]"]
+      set net [$port getNet]
+      set first_si [[lindex [dict get [lindex $plans $chain] order] 0] findITerm SI]
+      if {$direction eq "in" && [$first_si getNet] ne $net} {
+        continue
+      }
+      if {$direction eq "out"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+      }
+      set inst [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$chain"]
+      set new_net [odb::dbNet_create $block "scan_${direction}_buffered_$chain"]
+      if {$direction eq "in"} {
+        # Port, buffer, then the first flop's SI pin
+        $first_si disconnect
+        $first_si connect $new_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+      } else {
+        # Last flop's QN net, buffer, then the port
+        $port disconnect
+        $port connect $new_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+      }
+      set box [[lindex [$port getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr port_buffers
+    }
+  }
+
   set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
   puts $report [join $lines "\n"]
   close $report
   dict set totals chains $chains
+  dict set totals port_buffers $port_buffers
   return $totals
 }
