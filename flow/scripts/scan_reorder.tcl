@@ -73,28 +73,58 @@ proc scan_reorder_members {block chain} {
   return $members
 }
 
-# The load on the last flop's QN net that leads to scan_out: the port
-# itself or the input of its port buffer
+# What moves to the new last flop so that it drives scan_out: the input of
+# a port buffer that drives the port alone, or else the port itself. A
+# buffer that repair put on the last flop's QN net may also drive
+# functional loads, which must stay with their flop; in run 006 moving such
+# buffers rewired 19 registers' inputs.
 proc scan_reorder_out_load {block chain net} {
   set name "scan_out\[$chain\]"
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $name} {
-      return $bterm
-    }
+  set port [$block findBTerm $name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "scan_reorder: $name is not connected"
+  }
+  if {[$port getNet] eq $net} {
+    return $port
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        foreach bterm [[$output getNet] getBTerms] {
-          if {[$bterm getName] eq $name} {
-            return $iterm
-          }
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL" && $output eq [$port getNet]} {
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 1} {
+          return $iterm
         }
+        return $port
       }
     }
   }
   error "scan_reorder: no path from the end of chain $chain to $name"
+}
+
+# Driver of every input pin other than the scan flops' SI pins, by pin,
+# to prove that the restitch leaves the function alone
+proc scan_reorder_functional_drivers {block} {
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    set scan [string match SDFH* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ($scan && [[$iterm getMTerm] getName] eq "SI")} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver ""
+      if {$net ne "NULL"} {
+        set output [$net getFirstOutput]
+        if {$output ne "NULL"} {
+          set driver "[[$output getInst] getName]/[[$output getMTerm] getName]"
+        } elseif {[llength [$net getBTerms]]} {
+          set driver "port [[lindex [$net getBTerms] 0] getName]"
+        }
+      }
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $driver
+    }
+  }
+  return $drivers
 }
 
 # Clock, clock pin and D pin of every register, by instance name. The
@@ -344,6 +374,8 @@ proc scan_reorder_chains {corner} {
 
   # Second pass: each SI pin to the QN net of the flop before it, and the
   # scan_out load to the new last flop.
+  set drivers_before [scan_reorder_functional_drivers $block]
+
   # Every chain is restitched before any is read back, since a flop's QN
   # net keeps its old successor's SI pin until that flop is moved.
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -382,6 +414,31 @@ proc scan_reorder_chains {corner} {
       [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
     puts [format "scan_reorder: chain %2d, %5d flops, SI wire %.0f to %.0f um, late links %d to %d" \
       $chain [llength $order] $before $after $late_before $late_after]
+  }
+
+  set drivers_after [scan_reorder_functional_drivers $block]
+  set changed 0
+  # The inputs of port buffers that moved with scan_out are expected to.
+  set moved {}
+  foreach plan $plans {
+    set out_load [dict get $plan out_load]
+    if {[string match *dbITerm* $out_load]} {
+      lappend moved "[[$out_load getInst] getName]/[[$out_load getMTerm] getName]"
+    }
+  }
+  dict for {pin driver} $drivers_before {
+    if {$pin in $moved} {
+      continue
+    }
+    if {![dict exists $drivers_after $pin] || [dict get $drivers_after $pin] ne $driver} {
+      incr changed
+      if {$changed <= 5} {
+        puts "scan_reorder: $pin was driven by $driver"
+      }
+    }
+  }
+  if {$changed} {
+    error "scan_reorder: the restitch changed the driver of $changed functional pins"
   }
 
   # Port buffers: the stitch joins the scan ports straight to flops, and
