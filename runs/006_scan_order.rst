@@ -97,3 +97,41 @@ that starts detailed routing (``flow-route`` in ``flow/back.mk``) now reads
 the router's final table and the reports of the incremental routes. The
 ``overflow`` line of ``5_1_grt_agg.rpt`` still gives the file's count; it
 is listed as open in ``signoff/pending``.
+
+4. Detailed route, final report and sign-off of exp6
+====================================================
+
+``make signoff FLOW_VARIANT=exp6 BACK_FROM=`` (8 threads) routed ``exp6``
+in 8,224 s (2 h 17 min, against 2 h 50 min for run 005), with the
+router's count going 18,252, 2,632, 1,884, 123, 5, 4, 4, 0; the antenna
+report after routing took seconds instead of 24 min. The final report
+(OpenRCX) gave setup -6.4 ps at SS on one endpoint (``u_tracker.beat_data
+[176]`` to the row buffer's ``stage_word[92]``, the same path that missed
+in run 005, with about 970 ps of logic), hold -4.5 ps at SS and -8.4 ps at
+FF, clock latency 442 ps mean and 91 ps spread at SS, and 20,435 um2 of
+design area (61%).
+
+The ECO's threshold swap found 3 hold paths and swapped 2 cells, and its
+buffer repair then stopped in detailed routing with DRT-1231 (an SE pin
+with no access point). The ECO was run again with ``ECO_ROUTE=0``, and
+``signoff run signoff/agg.toml -D variant=exp6 -D eco=exp6_eco`` (report
+in ``build/signoff/agg-exp6``) gave **SIGNOFF FAIL**, 20 checks passed:
+
+- ``equiv`` and ``rtl``: 19 registers and 4 SRAM inputs (bit 19 of the
+  banks' write data among them) have a next state that differs from the
+  netlist, and ``gatesim`` fails 12 of its 24 runs with wrong data. The
+  layout is functionally wrong. Cause: ``scan_out[2]``, ``[6]`` and
+  ``[13]`` were driven through buffers that repair had put on the last
+  flop's QN net and that also drove functional loads; the restitch moved
+  those buffers' inputs to the new last flop. ``scan_shift_sim`` passed,
+  since it checks shifting only. Fixed in ebf08c8, which also makes the
+  flow stop if the restitch changes the driver of any functional pin.
+- ``power`` and ``ir`` ended in errors after the failed gate-level runs.
+- ``record``: cell area 7,912 um2 and wire 519 mm against run 005's
+  recorded 8,299 um2 and 471 mm; no power figure.
+- open items: setup -6.4 ps (one endpoint), hold -3.8 ps at FF on two SI
+  pins fed straight from ``scan_in[1]``, clock slew 129 ps at TT on 48
+  pins, slew over 0.32 ns on 5 data pins, 5 scan ports with no buffer.
+
+``scan_en`` no longer appears among the electrical misses. ``exp6`` is
+not a candidate for hand-off: its function is wrong.

@@ -21,5 +21,6 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 003   2026-12-25  65a84e5    placement   +56.4   0          \-      \-        \-     7,285   003_placed_freeze.rst
 004   2026-12-25  65a84e5    global rt.  +0.3    0          +4.7    0         87     \-      004_clock_tree_route.rst
 005   2026-12-25  0841cf6    sign-off    -1.0    -1.0       -8.5    0         0      8,299   005_routed_signoff.rst
-006   2026-12-25  6406d77    global rt.  +1.3    0          +4.9    0         \-     \-      006_scan_order.rst
+006   2026-12-25  6406d77    sign-off    -6.4    -6.4       -3.8    0         0      7,912   006_scan_order.rst
+007   2026-12-25  2ed8c24    global rt.  -0.2    -0.2       +4.9    0         \-     \-      007_calibrated_grt.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================

@@ -21,13 +21,20 @@ utilisation (doc/plan.rst, section 6.4).
 The block is **not signed off**. Run 005 (frozen RTL, flow of commit
 0841cf6) reached a routed block and a GDS. Its ECO's buffer repair was
 stopped (a full detailed route), and the threshold-swap ECO of commit 00ca8f1
-ran instead. A whole `signoff run` in both modes on that database gave
-**SIGNOFF FAIL**: 26 checks pass, and `slack` (setup -0.7 ps and hold
--2.2 ps, one endpoint each), `clocks` (clock slew) and `electrical`
-(`scan_en` unbuffered, scan ports without buffers) fail. Run 006 (flow of commit 6406d77) stitches the
-scan chains along the clock tree and buffers `scan_en`, the causes of most
-of run 005's misses; it was in detailed routing when this was written
-(runs/006_scan_order.rst).
+ran instead. A whole `signoff run` in both modes on that database, the one
+that `signoff/agg.toml` names by default, gave **SIGNOFF FAIL**: 26 checks
+pass, and `slack` (setup -0.7 ps and hold -2.2 ps, one endpoint each),
+`clocks` (clock slew) and `electrical` (`scan_en` unbuffered, scan ports
+without buffers) fail.
+
+Run 006 (flow of commit 6406d77) stitched the scan chains along the clock
+tree and buffered `scan_en`, and routed in 2 h 17 min, but its restitch moved
+three port buffers that also drove functional loads: its layout fails
+`equiv`, `rtl` and `gatesim` and is not a candidate (runs/006_scan_order.rst).
+The fix, with a guard that stops the flow if a functional pin changes
+driver, is in commit ebf08c8. Run 007 (commit 2ed8c24: calibrated layer RC,
+20 um clock leaves, scan port buffers) stopped at global route by plan and
+predates that fix. The committed flow (HEAD) has not yet been routed.
 
 The table gives each target of the specification against the figure
 measured, with the run and commit that produced it.
@@ -41,7 +48,7 @@ measured, with the run and commit that produced it.
 | Cell count | about 50,000 | 39,529 at synthesis, 62,728 placed and routed | run 005, 65a84e5 / 0841cf6 |
 | Setup at SS, 1.0 ns | WNS >= 0 at sign-off | -0.7 ps, one endpoint (a miss) | run 005 with swap ECO |
 | Hold, every corner | >= 0 at sign-off | -2.2 ps FF, one SI pin fed from `scan_in[14]` (a miss); -8.0 ps before the ECO | run 005 with swap ECO |
-| Hold buffers | 3,500 budgeted | 10,451 in run 005 (a miss); 1,744 in run 006 at global route | runs 005, 006 |
+| Hold buffers | 3,500 budgeted | 10,451 in run 005 (a miss); 1,744 in run 006 and 2,814 in run 007 at global route | runs 005, 006, 007 |
 | Clock slew | 60 ps at TT | 84.9 ps on 60 of 10,418 clock pins (a miss) | run 005 |
 | Pin slew | 320 ps | `scan_en` unbuffered, up to 447 ns (a miss, fixed in run 006) | run 005 |
 | Static IR drop | 2.5% on VDD and VSS | 2.498% | run 005 |
@@ -50,7 +57,7 @@ measured, with the run and commit that produced it.
 | SLVT share | at most 32% of instances | 4.4% | run 005 |
 | Starting utilisation | 54% | 54.0% (62.0% routed) | runs 003, 005 |
 | Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
-| RC correlation | within 10% median, M2 to M7 | see signoff/pending | run 005 |
+| RC correlation | within 10% median, M2 to M7 | M2 R -23.3%, M3 R -10.8%, M4 C -11.3%, M7 C +20.1% (a miss); calibrated from 2ed8c24, not yet routed | run 005 |
 | WNS at global route against sign-off | within 30 ps | +0.3 ps against -1.0 ps (before the ECO) | run 005 |
 
 Open items and misses are listed in `signoff/pending`, with their figures.
