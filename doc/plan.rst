@@ -205,7 +205,10 @@ then share most of their clock path, so that neither skew nor the on-chip variat
 clock below the point where two branches part (the SDC's 5% derates, about 30 ps for branches
 that part near the root) calls for hold buffers on the SI pins. In run 004, stitched by
 location only, the shift paths took 8,491 of the 9,628 hold buffers. A chain still never ends
-on a synchronizer's first stage.
+on a synchronizer's first stage. Where repair has put a buffer on a chain's last QN net that
+also drives functional loads, the port moves and the buffer stays. The script records the
+driver of every input pin other than SI before and after, and stops the flow if one changed;
+run 006, before that guard, moved three such buffers and its layout failed equivalence.
 
 From the clock tree on, the flow reads ``constraints/agg_flow.sdc``, in which ``scan_en`` is
 free, so that repair buffers its net (over 10,000 SE pins), which run 004 left as one net.

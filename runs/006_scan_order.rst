@@ -94,9 +94,8 @@ one column 2 um east of the pin edge of bank 3's low macro (x = 94.1 um,
 y = 72 to 85 um), while the router's final table gave 0 on every layer and
 the incremental routes after repair wrote no congestion report. The rule
 that starts detailed routing (``flow-route`` in ``flow/back.mk``) now reads
-the router's final table and the reports of the incremental routes. The
-``overflow`` line of ``5_1_grt_agg.rpt`` still gives the file's count; it
-is listed as open in ``signoff/pending``.
+the router's final table and the reports of the incremental routes. From
+2ed8c24 the stage report names the file's count ``report_2d_overflow``.
 
 4. Detailed route, final report and sign-off of exp6
 ====================================================
