@@ -8,11 +8,13 @@ export DESIGN_NAME     = agg_top
 export DESIGN_NICKNAME = agg
 export PLATFORM        = asap7
 
-# The technology set-up writes a run-time platform. Until it exists the
-# installed kit is used unchanged.
-ifneq ($(wildcard $(AGG_ROOT)/build/platform/asap7/config.mk),)
-export PLATFORM_DIR    = $(AGG_ROOT)/build/platform/asap7
+# The technology set-up writes a run-time platform (make platform), and
+# every stage runs on it. Without it the flow stops rather than fall back
+# to the installed kit.
+ifeq ($(wildcard $(AGG_ROOT)/build/platform/asap7/config.mk),)
+$(error the run-time platform build/platform/asap7 is missing: run make platform first)
 endif
+export PLATFORM_DIR    = $(AGG_ROOT)/build/platform/asap7
 
 # ------------------------------------------------------------------
 # Design sources

@@ -49,7 +49,10 @@ export AGG_GATE_DELAYS_PS = u_array.u_gate_stage1.u_icg 24 u_array.u_gate_stage2
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again with the
 # propagated tree, so that port budgets count from the built clock.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired to 20 ps above zero: from global route to the routed
+# block, run 005 lost 1.3 ps and run 006 lost 7.7 ps on the tracker to row
+# buffer path, which then missed at sign-off by 0.7 and 6.4 ps.
+export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------

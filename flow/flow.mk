@@ -18,7 +18,8 @@ FLOW_OBJECTS  = $(WORK_HOME)/objects/asap7/agg/$(FLOW_VARIANT)
 FLOW_LOGS     = $(WORK_HOME)/logs/asap7/agg/$(FLOW_VARIANT)
 FLOW_STAMPS   = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 FLOW_SCRIPTS  = $(AGG_ROOT)/flow/scripts
-FLOW_PLATFORM = $(firstword $(wildcard $(AGG_ROOT)/build/platform/asap7) $(FLOW_HOME)/platforms/asap7)
+# Built by flow/tech/platform.mk before make reads this file's inputs.
+FLOW_PLATFORM = $(AGG_ROOT)/build/platform/asap7
 
 # ORFS runs from the project's root, where the SDC finds its shared part.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -42,8 +43,8 @@ SETTINGS      = $(FLOW_VARIANT) $(NUM_CORES) $(FLOW_ARGS) $(FLOW_DONT_USE_ALL)
 
 RTL_FILES       = $(sort $(wildcard $(AGG_ROOT)/rtl/*.sv))
 SDC_SOURCES    ?= $(wildcard $(AGG_ROOT)/constraints/*.sdc)
-PLATFORM_FILES  = $(wildcard $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl \
-                  $(FLOW_PLATFORM)/openRoad/make_tracks.tcl $(FLOW_PLATFORM)/m7_reservation.tcl)
+PLATFORM_FILES  = $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl \
+                  $(FLOW_PLATFORM)/openRoad/make_tracks.tcl $(FLOW_PLATFORM)/m7_reservation.tcl
 SYNTH_INPUTS    = $(AGG_ROOT)/flow/config.mk $(RTL_FILES) $(PLATFORM_FILES) \
                   $(SDC_SOURCES) $(FLOW_EXTRA_INPUTS)
 FLOORPLAN_INPUTS = $(AGG_ROOT)/flow/config.mk $(PLATFORM_FILES) \
