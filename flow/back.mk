@@ -24,6 +24,7 @@ BACK_COMMON  = $(AGG_ROOT)/flow/config.mk $(BACK_CONFIG) $(PLATFORM_FILES) \
                $(BACK_SCRIPTS)/back_figures.tcl
 CTS_INPUTS   = $(BACK_COMMON) $(FLOW_STAMPS)/place $(SDC_SOURCES) \
                $(BACK_SCRIPTS)/cts_pre.tcl $(BACK_SCRIPTS)/cts_post.tcl $(BACK_SCRIPTS)/scan_reorder.tcl \
+               $(BACK_SCRIPTS)/clock_leaf_repair.tcl \
                $(FLOW_PLATFORM)/vt_share.tcl
 GRT_INPUTS   = $(BACK_COMMON) $(FLOW_STAMPS)/cts \
                $(BACK_SCRIPTS)/grt_pre.tcl $(BACK_SCRIPTS)/grt_post.tcl

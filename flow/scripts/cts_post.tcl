@@ -229,6 +229,13 @@ foreach {gate_name delay} $::env(AGG_GATE_DELAYS_PS) {
 }
 
 # ------------------------------------------------------------------
+# Register clock pins within the slew target
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_leaf_repair.tcl]
+set clock_leaves [clock_leaf_repair $::env(AGG_CLOCK_LEAF_SLEW_PS) [lindex $::env(CTS_BUF_LIST) 0]]
+
+# ------------------------------------------------------------------
 # Scan chains in clock order
 # ------------------------------------------------------------------
 
@@ -316,6 +323,9 @@ agg_report ""
 foreach entry $gate_delays {
   agg_report "gate_delay %s: %d registers, asked %.1f ps, moved %.1f ps, %d buffers" {*}$entry
 }
+agg_report "clock_leaves: target %.0f ps at %s, %d pins over (worst %.1f ps) before, %d buffers moved, %d inserted, %d over (worst %.1f ps) after" \
+  [dict get $clock_leaves target] $setup_corner [dict get $clock_leaves before_pins] [dict get $clock_leaves before_worst] \
+  [dict get $clock_leaves moved] [dict get $clock_leaves inserted] [dict get $clock_leaves after_pins] [dict get $clock_leaves after_worst]
 agg_report "%-24s %d" scan_chains_reordered [dict get $scan_reorder chains]
 agg_report "%-24s %d" scan_port_buffers [dict get $scan_reorder port_buffers]
 agg_report "%-24s %.0f" scan_wire_before_um [dict get $scan_reorder wire_before]

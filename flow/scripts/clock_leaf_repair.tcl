@@ -1,0 +1,146 @@
+# ==================================================================
+# clock_leaf_repair.tcl : register clock pins within a slew target
+# ==================================================================
+#
+# Sourced by cts_post.tcl once the tree is built. Sign-off limits the slew
+# at every register clock pin (60 ps at the typical corner). The tree
+# builder left some leaves far from their registers: in run 007 a leaf
+# buffer of a row buffer word stood 70 um from its seven registers, and an
+# adder-array register hung on a net that spans 70 x 80 um. Such pins read
+# up to 98 ps at the slow corner on placement parasitics, and up to 129 ps
+# at the typical corner on the routed block of run 006.
+#
+# Two repairs, each judged on placement parasitics at the slow corner:
+#   1. A buffer whose loads are all register clock pins moves to their
+#      median point, which keeps the number of stages on every path.
+#   2. Where pins are still over, a buffer is inserted at the median of the
+#      pins that are over and drives them alone.
+# The moved and new buffers are legalised by the detailed placement that
+# follows timing repair in cts_post.tcl.
+
+proc clock_leaf_median {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# Register clock pins over the target, grouped by the net that feeds them.
+proc clock_leaf_over {target_ps} {
+  set over [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $target_ps} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        dict lappend over [[$iterm getNet] getName] [list $iterm $slew $pin]
+      }
+    }
+  }
+  return $over
+}
+
+proc clock_leaf_worst {over} {
+  set worst 0.0
+  dict for {net pins} $over {
+    foreach pin $pins {
+      set worst [expr {max($worst, [lindex $pin 1])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_leaf_count {over} {
+  set count 0
+  dict for {net pins} $over {
+    incr count [llength $pins]
+  }
+  return $count
+}
+
+proc clock_leaf_repair {target_ps buffer_cell} {
+  set block [ord::get_db_block]
+  set over [clock_leaf_over $target_ps]
+  set before_pins [clock_leaf_count $over]
+  set before_worst [clock_leaf_worst $over]
+
+  # 1. Leaf buffers to the median of their registers
+  set moved 0
+  dict for {net_name pins} $over {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      continue
+    }
+    set loads {}
+    set all_registers 1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} {
+        set all_registers 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$all_registers || ![llength $loads]} {
+      continue
+    }
+    lassign [clock_leaf_median $loads] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  estimate_parasitics -placement
+
+  # 2. A buffer beside the pins still over
+  set inserted 0
+  set index 0
+  for {set round 0} {$round < 3} {incr round} {
+    set over [clock_leaf_over $target_ps]
+    if {![dict size $over]} {
+      break
+    }
+    dict for {net_name pins} $over {
+      set iterms {}
+      set names {}
+      foreach pin $pins {
+        set iterm [lindex $pin 0]
+        lappend iterms $iterm
+        lappend names [lindex $pin 2]
+      }
+      lassign [clock_leaf_median $iterms] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $names \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_leaf_$index -net_name clock_leaf_${index}_net
+      incr index
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+
+  set over [clock_leaf_over $target_ps]
+  set after_pins [clock_leaf_count $over]
+  set after_worst [clock_leaf_worst $over]
+  puts [format "Clock leaves: %d pins over %.0f ps (worst %.1f) before; %d buffers moved, %d inserted; %d pins over (worst %.1f) after" \
+    $before_pins $target_ps $before_worst $moved $inserted $after_pins $after_worst]
+  return [dict create target $target_ps before_pins $before_pins before_worst $before_worst \
+    moved $moved inserted $inserted after_pins $after_pins after_worst $after_worst]
+}
