@@ -96,6 +96,12 @@ foreach {layer adjustment} $::env(AGG_LAYER_ADJUSTMENT) {
 }
 global_route -start_incremental
 
+# The stages before routing repair to the margins of config_back.mk (setup
+# +20 ps), which on a routed block would move many cells. The ECO repairs
+# only to 3 ps over zero, enough for the difference between this session's
+# parasitics and those of the rerouted nets.
+set ::env(SETUP_SLACK_MARGIN) 3
+set ::env(HOLD_SLACK_MARGIN) 3
 repair_timing_helper
 
 # Only new and resized cells may move, so every other cell is locked for
@@ -154,8 +160,49 @@ if {!$m7_obstructions} {
   reserve_m7_tracks
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that the repair did
+# not touch (run 006: an SE pin beside a new hold buffer). The wires of
+# every net on that pin's cell are then removed and the route is run
+# again, up to three times; any other error stops the ECO.
+proc agg_eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
+set route_attempts 0
+set access_nets 0
+while {1} {
+  incr route_attempts
+  set route_log ""
+  if {![catch {tee -variable route_log agg_eco_detailed_route} route_error]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![string match *DRT-1231* $route_error] || ![llength $pins] || $route_attempts >= 3} {
+    error "ECO detailed route failed (attempt $route_attempts): $route_error"
+  }
+  foreach {match pin_name} $pins {
+    # The router prints the database's name, escapes included.
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO detailed route: no cell for pin $pin_name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+        incr access_nets
+      }
+    }
+    puts "ECO route: $pin_name had no access point; the wires of its cell's nets are removed"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -164,6 +211,8 @@ global_connect
 set slvt_percent [check_slvt_share]
 agg_report "%-24s %d" changed_cells $changed
 agg_report "%-24s %d" rerouted_nets [dict size $touched]
+agg_report "%-24s %d" route_attempts $route_attempts
+agg_report "%-24s %d" access_point_nets $access_nets
 agg_report "%-24s %.1f" slvt_percent $slvt_percent
 agg_report_close
 
