@@ -168,6 +168,16 @@ for 500 ns and low for 500 ns. Each state lasts 500 ``clk`` cycles, so the two-f
 clears the level, which can delay a tick but never add one (review finding R9). The SDC bounds
 the crossing by a maximum delay with no hold check.
 
+The tree builder leaves some leaf buffers far from their registers: in run 007 a leaf of a row
+buffer word stood 70 um from its seven registers, and an adder-array register hung on a net
+spanning 70 x 80 um. Sign-off allows 60 ps of slew at a register clock pin at the typical
+corner, and runs 005 and 006 missed it there (84.9 and 129 ps). After the tree,
+``flow/scripts/clock_leaf_repair.tcl`` moves every leaf buffer whose loads are all registers to
+the median of their clock pins, which keeps the number of stages, and puts a buffer beside any
+pins still over 45 ps at the slow corner on placement parasitics. On run 007's tree it took
+269 pins over 45 ps (worst 98.0 ps) to none with 35 buffers moved and 16 added. Clock gates'
+CLK pins are judged too, since sign-off counts them as clock pins.
+
 5.2 Resets
 ----------
 
@@ -327,6 +337,12 @@ through the reset gate alone. An egress output has 0.5 ns after its output delay
 it is driven straight from the egress output registers, and ``m_axis_tready`` feeds only the
 egress output stage.
 
+Timing repair after the clock tree aims at 20 ps of setup slack (``SETUP_SLACK_MARGIN``). From
+global route to the routed block run 005 lost 1.3 ps and run 006 lost 7.7 ps on the path from the
+tracker's beat register through the BF16 rounding to the row buffer's stage register (about
+0.9 ns of logic and wire), which then missed sign-off by 0.7 and 6.4 ps. The ECO on the routed
+block repairs to 3 ps only, so that it moves few cells.
+
 7.2 Hold
 --------
 
@@ -348,6 +364,10 @@ SRAM. With the chains stitched along the tree (section 5.3), run 006 took 1,563 
 same placement. The ECO first swaps cells on the paths that miss hold one threshold slower,
 which changes no wire (``flow/scripts/eco_vt_swap.tcl``); on run 005 it left one miss of
 2.2 ps, on a path from a scan port with no buffer.
+Misses left after the swap are repaired with buffers and sizing, and the changed nets are
+routed again. Should the router stop with DRT-1231 (a pin without an access point, as in run
+006's ECO on an SE pin that repair had not touched), the wires of every net on that pin's cell
+are removed and the route runs again, at most three times.
 
 7.3 Area and power
 ------------------
@@ -460,7 +480,9 @@ scanner generation stuck at 0         At most an extra flush request results. Th
 The block is signed off by ``signoff run signoff/agg.toml`` in modes ``func`` and ``shift``, and
 only ``SIGNOFF PASS`` counts. CI runs ``signoff run --only lock,design,bench``, ``signoff run
 --early`` and the flow through global placement. ``make signoff`` rebuilds the block from a
-clean checkout and runs the command and the project's own checks below. The block is flat, so no
+clean checkout and runs the command and the project's own checks below. Every make goal first
+builds the run-time platform (``build/platform``) and then reads the flow's stage inputs, so a
+clean checkout never runs a stage on the installed kit. The block is flat, so no
 timing check across a hierarchy is needed.
 
 =====================  ==================================================================

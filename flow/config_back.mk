@@ -46,10 +46,10 @@ export AGG_SRAM_CLOCK_LEAD_PS = 35
 # between +1.4 and +6 ps.
 export AGG_GATE_DELAYS_PS = u_array.u_gate_stage1.u_icg 24 u_array.u_gate_stage2.u_icg 23
 
-# Register clock pins are held to 45 ps of slew at the slow corner on
-# placement parasitics (flow/scripts/clock_leaf_repair.tcl): sign-off allows
-# 60 ps at the typical corner, and routing added up to half again on the
-# word registers in run 006 (129 ps routed).
+# Register and clock gate clock pins are held to 45 ps of slew at the slow
+# corner on placement parasitics (flow/scripts/clock_leaf_repair.tcl):
+# sign-off allows 60 ps at the typical corner, and routing added up to half
+# again on the word registers in run 006 (129 ps routed).
 export AGG_CLOCK_LEAF_SLEW_PS = 45
 
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again with the

@@ -1,5 +1,5 @@
 # ==================================================================
-# clock_leaf_repair.tcl : register clock pins within a slew target
+# clock_leaf_repair.tcl : register and clock gate clock pins within a slew target
 # ==================================================================
 #
 # Sourced by cts_post.tcl once the tree is built. Sign-off limits the slew
@@ -17,6 +17,10 @@
 #      pins that are over and drives them alone.
 # The moved and new buffers are legalised by the detailed placement that
 # follows timing repair in cts_post.tcl.
+#
+# Clock gates' CLK pins are judged too. Run 008, which judged registers
+# only, left the bitmap clock gate of row buffer entry 0 at 63.7 ps at the
+# typical corner after global route (placement parasitics).
 
 proc clock_leaf_median {iterms} {
   set xs {}
@@ -32,19 +36,32 @@ proc clock_leaf_median {iterms} {
   return [list [lindex $xs $middle] [lindex $ys $middle]]
 }
 
-# Register clock pins over the target, grouped by the net that feeds them.
-proc clock_leaf_over {target_ps} {
-  set over [dict create]
+# Register and clock gate clock pins over the target, grouped by the net
+# that feeds them. Sign-off counts a clock gate's CLK pin as a clock pin,
+# and all_registers leaves clock gates out.
+proc clock_leaf_pins {} {
+  set pins {}
   foreach clock [all_clocks] {
     foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
-      set slew [get_property $pin slew_max]
-      if {$slew > $target_ps} {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          continue
-        }
-        dict lappend over [[$iterm getNet] getName] [list $iterm $slew $pin]
+      lappend pins $pin
+    }
+  }
+  foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  return $pins
+}
+
+proc clock_leaf_over {target_ps} {
+  set over [dict create]
+  foreach pin [clock_leaf_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $target_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
       }
+      dict lappend over [[$iterm getNet] getName] [list $iterm $slew $pin]
     }
   }
   return $over
