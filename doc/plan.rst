@@ -176,7 +176,7 @@ corner, and runs 005 and 006 missed it there (84.9 and 129 ps). After the tree,
 the median of their clock pins, which keeps the number of stages, and puts a buffer beside any
 pins still over 45 ps at the slow corner on placement parasitics. On run 007's tree it took
 269 pins over 45 ps (worst 98.0 ps) to none with 35 buffers moved and 16 added. Clock gates'
-CLK pins are judged too, since sign-off counts them as clock pins.
+CLK pins, which are clock pins of the tree too, are judged with the registers.
 
 5.2 Resets
 ----------

@@ -37,8 +37,8 @@ proc clock_leaf_median {iterms} {
 }
 
 # Register and clock gate clock pins over the target, grouped by the net
-# that feeds them. Sign-off counts a clock gate's CLK pin as a clock pin,
-# and all_registers leaves clock gates out.
+# that feeds them. A clock gate's CLK pin is a clock pin of the tree, and
+# all_registers leaves clock gates out.
 proc clock_leaf_pins {} {
   set pins {}
   foreach clock [all_clocks] {
