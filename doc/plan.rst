@@ -337,7 +337,8 @@ through the reset gate alone. An egress output has 0.5 ns after its output delay
 it is driven straight from the egress output registers, and ``m_axis_tready`` feeds only the
 egress output stage.
 
-Timing repair after the clock tree aims at 20 ps of setup slack (``SETUP_SLACK_MARGIN``). From
+Timing repair after the clock tree aims at 30 ps of setup slack (``SETUP_SLACK_MARGIN``), the
+clock tree's figure in the stage margin table. From
 global route to the routed block run 005 lost 1.3 ps and run 006 lost 7.7 ps on the path from the
 tracker's beat register through the BF16 rounding to the row buffer's stage register (about
 0.9 ns of logic and wire), which then missed sign-off by 0.7 and 6.4 ps. The ECO on the routed

@@ -55,10 +55,14 @@ export AGG_CLOCK_LEAF_SLEW_PS = 45
 # Timing is repaired in POST_CTS_TCL, after the SDC is read again with the
 # propagated tree, so that port budgets count from the built clock.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Setup is repaired to 20 ps above zero: from global route to the routed
-# block, run 005 lost 1.3 ps and run 006 lost 7.7 ps on the tracker to row
-# buffer path, which then missed at sign-off by 0.7 and 6.4 ps.
-export SETUP_SLACK_MARGIN     = 20
+# Setup is repaired to 30 ps above zero, the clock tree's figure in
+# flow/stage_margins.tsv: from global route to the routed block, run 005
+# lost 1.3 ps and run 006 lost 7.7 ps on the tracker to row buffer path,
+# which then missed at sign-off by 0.7 and 6.4 ps. On run 008's placement a
+# margin of 20 ended the tree at +23.4 ps (11 repair cells) and global route
+# at +20.4 ps; 30 ended them at +30.7 (21 cells) and +29.7 ps, with 2,625
+# and 361 hold buffers at the two stages against 2,623 and 66.
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------
