@@ -64,6 +64,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and 361 hold buffers at the two stages against 2,623 and 66.
 export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 5
+# Slew is repaired 20% inside the Liberty limit (repair_design). On run
+# 006's routed block, five data pins of the rounding logic read up to
+# 386 ps at SS against 320 ps, after repair had met the limit on
+# estimated parasitics.
+export SLEW_MARGIN            = 20
 
 # ------------------------------------------------------------------
 # Global route
