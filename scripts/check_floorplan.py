@@ -249,7 +249,9 @@ for bterm in block.getBTerms():
 
 
 def is_buffer(inst):
-    return re.match(r"(BUF|HB|INV|CKINV)[A-Za-z0-9]*x\d", inst.getMaster().getName()) is not None
+    # Buffers, the HB delay cells (HB1xp67 to HB4xp67, whose names the
+    # drive-strength pattern x<digit> missed) and inverters
+    return re.match(r"(BUF|HB\d|INV|CKINV)", inst.getMaster().getName()) is not None
 
 
 def driver(net):

@@ -328,6 +328,7 @@ agg_report "clock_leaves: target %.0f ps at %s, %d pins over (worst %.1f ps) bef
   [dict get $clock_leaves moved] [dict get $clock_leaves inserted] [dict get $clock_leaves after_pins] [dict get $clock_leaves after_worst]
 agg_report "%-24s %d" scan_chains_reordered [dict get $scan_reorder chains]
 agg_report "%-24s %d" scan_port_buffers [dict get $scan_reorder port_buffers]
+agg_report "%-24s %d" scan_renamed_port_nets [dict get $scan_reorder renamed_port_nets]
 agg_report "%-24s %.0f" scan_wire_before_um [dict get $scan_reorder wire_before]
 agg_report "%-24s %.0f" scan_wire_after_um [dict get $scan_reorder wire_after]
 agg_report "%-24s %d" scan_late_links_before [dict get $scan_reorder late_before]

@@ -101,6 +101,19 @@ proc scan_reorder_out_load {block chain net} {
   error "scan_reorder: no path from the end of chain $chain to $name"
 }
 
+# Nets that carry a port's name but are not that port's net. The
+# database's net names escape the brackets, the port names do not.
+proc scan_reorder_port_named_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    set bterm [$block findBTerm [string map {\\ {}} [$net getName]]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Driver of every input pin other than the scan flops' SI pins, by pin,
 # to prove that the restitch leaves the function alone
 proc scan_reorder_functional_drivers {block} {
@@ -488,10 +501,35 @@ proc scan_reorder_chains {corner} {
     }
   }
 
+  # A net keeps its name when its port moves away, and the net that a
+  # scan_out port leaves can still carry functional loads (a port buffer
+  # that also drove logic). Written as Verilog, such a net and the port bit
+  # have one name, so every reader of the netlist joins them: run 008's
+  # scan_out[0] net fed an operand multiplexer of the tracker from the new
+  # chain end, and equivalence and gate-level simulation failed. Each such
+  # net is renamed, and the restitch stops if any is left.
+  set renamed 0
+  foreach net [scan_reorder_port_named_nets $block] {
+    set base "[string map {\\ {} \[ _ \] {}} [$net getName]]_internal"
+    set name $base
+    set suffix 0
+    while {[$block findNet $name] ne "NULL"} {
+      set name "${base}_[incr suffix]"
+    }
+    $net rename $name
+    incr renamed
+  }
+  set left [scan_reorder_port_named_nets $block]
+  if {[llength $left]} {
+    error "scan_reorder: [llength $left] nets still carry a port's name away from the port, first [[lindex $left 0] getName]"
+  }
+  puts "scan_reorder: $renamed nets named after a port they no longer reach were renamed"
+
   set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
   puts $report [join $lines "\n"]
   close $report
   dict set totals chains $chains
   dict set totals port_buffers $port_buffers
+  dict set totals renamed_port_nets $renamed
   return $totals
 }
