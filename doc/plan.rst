@@ -219,6 +219,10 @@ on a synchronizer's first stage. Where repair has put a buffer on a chain's last
 also drives functional loads, the port moves and the buffer stays. The script records the
 driver of every input pin other than SI before and after, and stops the flow if one changed;
 run 006, before that guard, moved three such buffers and its layout failed equivalence.
+A net that a moved port leaves keeps the port's name, and in the written netlist that name
+joins it to the port bit; run 008's ``scan_out[0]`` net so fed a tracker multiplexer from the
+new chain end, and its layout failed equivalence. Such nets are renamed ``<name>_internal``,
+and the restitch stops if one is left.
 
 From the clock tree on, the flow reads ``constraints/agg_flow.sdc``, in which ``scan_en`` is
 free, so that repair buffers its net (over 10,000 SE pins), which run 004 left as one net.

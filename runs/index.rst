@@ -9,7 +9,8 @@ Implementation runs
 Each run is listed below with the stage it reached and its figures. Slack
 is the worst setup slack at the SS corner in functional mode, in ps, from
 the flow's own report at the last stage reached (for run 005, from
-sign-off, before the ECO). Hold is the worst hold slack over the corners. Area is the standard-cell
+sign-off, before the ECO; for run 008, from sign-off after the ECO, a
+layout whose netlist fails equivalence). Hold is the worst hold slack over the corners. Area is the standard-cell
 area in um2, macros left out. A dash marks a figure that the stage does
 not give.
 
@@ -23,4 +24,5 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 005   2026-12-25  0841cf6    sign-off    -1.0    -1.0       -8.5    0         0      8,299   005_routed_signoff.rst
 006   2026-12-25  6406d77    sign-off    -6.4    -6.4       -3.8    0         0      7,912   006_scan_order.rst
 007   2026-12-25  2ed8c24    global rt.  -0.2    -0.2       +4.9    0         \-     \-      007_calibrated_grt.rst
+008   2026-12-25  c898d51    sign-off    +9.2    0          +1.1    0         0      7,894   008_clean_signoff.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================

@@ -8,9 +8,10 @@ rounds the row to BF16 and multicasts it over a 128-bit AXI4-Stream egress to
 every subscriber of the row's group. It is built flat on ASAP7 at 1.0 GHz with
 ten SRAM macros and about 50,000 standard cells.
 
-![routed block, run 005](runs/005_routed.png)
+![routed block, run 008](runs/008_routed.png)
 
-The picture is the routed block of run 005 (runs/005_routed_signoff.rst).
+The picture is the routed block of run 008 after its ECO
+(runs/008_clean_signoff.rst).
 
 ## Status
 
@@ -18,47 +19,49 @@ The RTL is frozen at commit 65a84e5. The outline is fixed: die 154.008 x
 228.690 um (35,220 um2), core 149.688 x 224.370 um (1.50:1), 54.0% starting
 utilisation (doc/plan.rst, section 6.4).
 
-The block is **not signed off**. Run 005 (frozen RTL, flow of commit
-0841cf6) reached a routed block and a GDS. Its ECO's buffer repair was
-stopped (a full detailed route), and the threshold-swap ECO of commit 00ca8f1
-ran instead. A whole `signoff run` in both modes on that database, the one
-that `signoff/agg.toml` names by default, gave **SIGNOFF FAIL**: 26 checks
-pass, and `slack` (setup -0.7 ps and hold -2.2 ps, one endpoint each),
-`clocks` (clock slew) and `electrical` (`scan_en` unbuffered, scan ports
-without buffers) fail.
-
-Run 006 (flow of commit 6406d77) stitched the scan chains along the clock
-tree and buffered `scan_en`, and routed in 2 h 17 min, but its restitch moved
-three port buffers that also drove functional loads: its layout fails
-`equiv`, `rtl` and `gatesim` and is not a candidate (runs/006_scan_order.rst).
-The fix, with a guard that stops the flow if a functional pin changes
-driver, is in commit ebf08c8. Run 007 (commit 2ed8c24: calibrated layer RC,
-20 um clock leaves, scan port buffers) stopped at global route by plan and
-predates that fix. The committed flow (HEAD) has not yet been routed.
+The block is **not signed off**. Run 008 is one `make signoff` at 8
+threads from a clean checkout of commit c898d51 with an empty build
+folder: it reached a routed block, an ECO on it and a GDS, and a whole
+`signoff run` in both modes gave **SIGNOFF FAIL** with 19 checks passed.
+Timing passed at sign-off (setup +9.2 ps at SS, hold +1.1 ps at FF), as
+did clock slew, DRC, LVS and routing. The layout's netlist fails
+`equiv`, `rtl`, `structure` and `gatesim`, and so `power` and `ir` could
+not run: the scan restitch moved the `scan_out[0]` port off a net that
+also fed the tracker's operand multiplexer, and that net kept the port's
+name, which the written netlist joins to the port. Commit b27e135 renames
+such nets; the clock-tree database of the same placement with it passes
+`equiv`, `rtl`, `structure` and `gatesim`, but no routed layout with the
+fix exists yet. Port skew (58.4 ps against 50 ps on two registers), pin
+slew (329 ps against 320 ps on six pins), the stage margins and the run
+record are also open. The flow at HEAD (commits 27d6463, 7ed3feb, b27e135)
+has been run to global route on run 008's placement only.
 
 The table gives each target of the specification against the figure
 measured, with the run and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 005 |
-| Testbench | every run passes | 12 of 12 | sign-off `bench`, run 005 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 005 |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 005 |
-| Cell count | about 50,000 | 39,529 at synthesis, 62,728 placed and routed | run 005, 65a84e5 / 0841cf6 |
-| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | -0.7 ps, one endpoint (a miss) | run 005 with swap ECO |
-| Hold, every corner | >= 0 at sign-off | -2.2 ps FF, one SI pin fed from `scan_in[14]` (a miss); -8.0 ps before the ECO | run 005 with swap ECO |
-| Hold buffers | 3,500 budgeted | 10,451 in run 005 (a miss); 1,744 in run 006 and 2,814 in run 007 at global route | runs 005, 006, 007 |
-| Clock slew | 60 ps at TT | 84.9 ps on 60 of 10,418 clock pins (a miss) | run 005 |
-| Pin slew | 320 ps | `scan_en` unbuffered, up to 447 ns (a miss, fixed in run 006) | run 005 |
-| Static IR drop | 2.5% on VDD and VSS | 2.498% | run 005 |
-| DRC, LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 005 |
-| Stage margins | flow/stage_margins.tsv | clock tree +3.2 ps against +30 ps (a miss) | run 004/005 |
-| SLVT share | at most 32% of instances | 4.4% | run 005 |
-| Starting utilisation | 54% | 54.0% (62.0% routed) | runs 003, 005 |
+| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 008 |
+| Testbench | every run passes | 12 of 12 | sign-off `bench`, run 008 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 008 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 008 |
+| Function of the layout | equal to the RTL | fails on one register (a miss); passes on the clock-tree database of b27e135 | run 008, c898d51; variant n10 |
+| Cell count | about 50,000 | 39,529 at synthesis, 55,260 placed and routed | run 008, c898d51 |
+| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +9.2 ps | run 008 after its ECO |
+| Hold, every corner | >= 0 at sign-off | +1.1 ps at FF | run 008 after its ECO |
+| Hold buffers | 3,500 budgeted | 2,689 (2,623 after the tree, 66 at global route) and 4 in the ECO | run 008 |
+| Clock slew | 60 ps at TT | 57.5 ps | run 008 |
+| Port skew | 50 ps | 58.4 ps on 2 of 309 port registers (a miss) | run 008 |
+| Pin slew | 320 ps | 329.3 ps on 6 pins (a miss) | run 008 |
+| Static IR drop | 2.5% on VDD and VSS | not measured in run 008 (the workload fails on its netlist); 2.498% in run 005 | run 005 |
+| Power | measured by sign-off | not measured in run 008; 75.2 mW in run 005 | run 005 |
+| DRC, LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 008 |
+| Stage margins | flow/stage_margins.tsv | clock tree +23.4 ps against +30 ps, detailed route -0.5 ps against +10 ps (a miss); +30.7 ps at the tree with the margin of 27d6463 | run 008; variant m30 |
+| SLVT share | at most 32% of instances | 4.7% | run 008 |
+| Starting utilisation | 54% | 54.0% (60.8% routed) | runs 003, 008 |
 | Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
-| RC correlation | within 10% median, M2 to M7 | M2 R -23.3%, M3 R -10.8%, M4 C -11.3%, M7 C +20.1% (a miss); calibrated from 2ed8c24, not yet routed | run 005 |
-| WNS at global route against sign-off | within 30 ps | +0.3 ps against -1.0 ps (before the ECO) | run 005 |
+| RC correlation | within 10% median, M2 to M7 | within 10% on every layer | run 008 |
+| WNS at global route against sign-off | within 30 ps | +20.4 ps against +9.2 ps | run 008 |
 
 Open items and misses are listed in `signoff/pending`, with their figures.
 
