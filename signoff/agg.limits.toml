@@ -78,3 +78,10 @@ load_ff   = 10
 figure = "push_throughput"
 value  = "bench_ingress_beats_per_kcycle * 8 / bench_lanes"
 min    = 1000
+
+# Outline fixed at RTL freeze: die 154.008 x 228.690 um, core 1.50:1 at
+# 54% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min    = 35219
+max    = 35221
