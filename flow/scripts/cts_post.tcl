@@ -240,7 +240,7 @@ set clock_leaves [clock_leaf_repair $::env(AGG_CLOCK_LEAF_SLEW_PS) [lindex $::en
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
-set scan_reorder [scan_reorder_chains $hold_corner]
+set scan_reorder [scan_reorder_chains $hold_corner $setup_corner]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
@@ -329,6 +329,8 @@ agg_report "clock_leaves: target %.0f ps at %s, %d pins over (worst %.1f ps) bef
 agg_report "%-24s %d" scan_chains_reordered [dict get $scan_reorder chains]
 agg_report "%-24s %d" scan_port_buffers [dict get $scan_reorder port_buffers]
 agg_report "%-24s %d" scan_renamed_port_nets [dict get $scan_reorder renamed_port_nets]
+agg_report "%-24s %.1f" scan_end_offset_before_ps [dict get $scan_reorder end_offset_before]
+agg_report "%-24s %.1f" scan_end_offset_after_ps [dict get $scan_reorder end_offset_after]
 agg_report "%-24s %.0f" scan_wire_before_um [dict get $scan_reorder wire_before]
 agg_report "%-24s %.0f" scan_wire_after_um [dict get $scan_reorder wire_after]
 agg_report "%-24s %d" scan_late_links_before [dict get $scan_reorder late_before]

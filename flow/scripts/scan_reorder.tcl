@@ -301,7 +301,64 @@ proc scan_reorder_late_links {members arrivals} {
   return [list $count $excess]
 }
 
-proc scan_reorder_chains {corner} {
+# Registers that a clock's paths join to a port other than a scan port,
+# by instance name. Sign-off holds each register on a port path to within
+# a skew limit of their mean clock arrival, and a chain's first and last
+# flops join such paths through scan_in and scan_out.
+proc scan_reorder_port_registers {registers} {
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![regexp {^scan_(in|out|en)} [get_name $port]]} {
+      lappend ports $port
+    }
+  }
+  set names [dict create]
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] \
+                      [get_fanin -to $ports -startpoints_only -flat]] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[dict exists $registers [$inst getName]]} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# A chain's first and last flops are port registers. In run 008 the walk
+# ended chain 2 on a flop clocked 58 ps after the port registers' mean at
+# the slow corner, against a limit of 50 ps. Each end is therefore taken
+# from within the window of its part that is clocked nearest that mean;
+# the flop moves to the end, and the rest keep their walk order.
+set ::scan_reorder_end_window 48
+
+proc scan_reorder_pick_end {part side target port_arrivals registers} {
+  set count [llength $part]
+  set window [expr {min($::scan_reorder_end_window, $count - 1)}]
+  set best ""
+  set best_offset 0.0
+  for {set i 0} {$i < $window} {incr i} {
+    set index [expr {$side eq "first" ? $i : $count - 1 - $i}]
+    set inst [lindex $part $index]
+    if {$side eq "last" && [scan_reorder_first_stage $inst $registers]} {
+      continue
+    }
+    set offset [expr {abs([dict get $port_arrivals [$inst getName]] - $target)}]
+    if {$best eq "" || $offset < $best_offset - 0.5} {
+      set best $index
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    return $part
+  }
+  set inst [lindex $part $best]
+  set part [lreplace $part $best $best]
+  if {$side eq "first"} {
+    return [linsert $part 0 $inst]
+  }
+  return [concat $part [list $inst]]
+}
+
+proc scan_reorder_chains {corner port_corner} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set registers [scan_reorder_registers]
@@ -318,6 +375,7 @@ proc scan_reorder_chains {corner} {
   # between chains.
   set plans {}
   set arrivals [dict create]
+  set port_arrivals [dict create]
   set clocks {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [scan_reorder_members $block $chain]
@@ -333,6 +391,11 @@ proc scan_reorder_chains {corner} {
         error "scan_reorder: no clock arrives at [$inst getName]/CLK"
       }
       dict set arrivals [$inst getName] $arrival
+      set arrival [agg_clock_arrival [dict get $registers [$inst getName] clock_pin] $port_corner]
+      if {$arrival eq ""} {
+        error "scan_reorder: no clock arrives at [$inst getName]/CLK at $port_corner"
+      }
+      dict set port_arrivals [$inst getName] $arrival
     }
     set clock [dict get $registers [[lindex $members 0] getName] clock]
     foreach inst $members {
@@ -352,6 +415,9 @@ proc scan_reorder_chains {corner} {
       in_net [$in_port getNet] out_load $out_load]
   }
 
+  set port_registers [scan_reorder_port_registers $registers]
+  set totals_ends [dict create]
+
   # New membership: the flops of each clock in the order of one walk of its
   # tree, cut into that clock's chains with their lengths kept, so that a
   # chain holds whole branches of the tree.
@@ -368,12 +434,38 @@ proc scan_reorder_chains {corner} {
     if {[lsort $order] ne [lsort $flops]} {
       error "scan_reorder: the walk of $clock lost or added flops"
     }
+    set port_flops {}
+    foreach name $port_registers {
+      if {[dict get $registers $name clock] eq $clock} {
+        lappend port_flops [list $name [agg_clock_arrival [dict get $registers $name clock_pin] $port_corner]]
+      }
+    }
+    if {![llength $port_flops]} {
+      error "scan_reorder: no port register on $clock"
+    }
+    set target [scan_reorder_mean $port_flops]
+
     set offset 0
     foreach chain $ids {
       set plan [lindex $plans $chain]
       set count [llength [dict get $plan members]]
       set part [lrange $order $offset [expr {$offset + $count - 1}]]
       incr offset $count
+      set ends_before [list [lindex $part 0] [lindex $part end]]
+      if {[llength $part] >= 3} {
+        set part [scan_reorder_pick_end $part first $target $port_arrivals $registers]
+        set part [concat [list [lindex $part 0]] \
+          [scan_reorder_pick_end [lrange $part 1 end] last $target $port_arrivals $registers]]
+      }
+      set end_lines {}
+      foreach inst [list [lindex $part 0] [lindex $part end]] before $ends_before {
+        set offset_after [expr {[dict get $port_arrivals [$inst getName]] - $target}]
+        set offset_before [expr {[dict get $port_arrivals [$before getName]] - $target}]
+        lappend end_lines [format "%+.1f (was %+.1f)" $offset_after $offset_before]
+        dict set totals_ends $chain [list $offset_before $offset_after]
+      }
+      puts [format "scan_reorder: chain %2d ends against the %s port mean %.1f ps at %s: first %s, last %s" \
+        $chain $clock $target $port_corner {*}$end_lines]
       if {[llength $part] >= 2 && [scan_reorder_first_stage [lindex $part end] $registers]} {
         set part [concat [lrange $part 0 end-2] [lindex $part end] [lindex $part end-1]]
       }
@@ -531,5 +623,13 @@ proc scan_reorder_chains {corner} {
   dict set totals chains $chains
   dict set totals port_buffers $port_buffers
   dict set totals renamed_port_nets $renamed
+  set worst_before 0.0
+  set worst_after 0.0
+  dict for {chain ends} $totals_ends {
+    set worst_before [expr {max($worst_before, abs([lindex $ends 0]))}]
+    set worst_after [expr {max($worst_after, abs([lindex $ends 1]))}]
+  }
+  dict set totals end_offset_before $worst_before
+  dict set totals end_offset_after $worst_after
   return $totals
 }
