@@ -87,3 +87,27 @@ own-checks-placed:
 	  --config flow/config.mk --outline $(CHECKS_OBJECTS)/outline.mk \
 	  --reservation $(CHECKS_PLATFORM)/m7_reservation.tcl)
 	$(own_checks_verdict)
+
+# ------------------------------------------------------------------
+# Worst paths by class
+# ------------------------------------------------------------------
+
+# Read from sign-off's layout, parasitics, resolved SDC and Liberty list of
+# each mode and corner, one corner to a session: setup at SS, hold at FF.
+CLASSES_SIGNOFF = $(dir $(CHECKS_SIGNOFF))
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CHECKS_WORK)
+	@set -e; for run in "func SS max" "func FF min" "shift FF min"; do \
+	  set -- $$run; \
+	  here=$(CLASSES_SIGNOFF)timing/$$1/$$2; \
+	  libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$here/sta.tcl | tr -d '"'); \
+	  if [ -z "$$libs" ]; then echo "path-classes: no Liberty list in $$here/sta.tcl"; exit 1; fi; \
+	  out=$(CHECKS_WORK)/path_classes_$$1_$$2_$$3.txt; \
+	  $(CHECKS_OPENROAD) -python scripts/path_classes.py --odb $(CLASSES_SIGNOFF)layout/final.odb \
+	    --sdc $$here/effective.sdc --spef $(CLASSES_SIGNOFF)parasitics/$$2.spef --lib $$libs \
+	    --delay $$3 --label "$$1 $$2" > $$out.log 2>&1 || { tail -5 $$out.log; exit 1; }; \
+	  sed -n '/^setup \|^hold /,$$p' $$out.log > $$out; \
+	  head -14 $$out; echo; \
+	done
