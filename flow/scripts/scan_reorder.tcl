@@ -315,6 +315,10 @@ proc scan_reorder_port_registers {registers} {
   set names [dict create]
   foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] \
                       [get_fanin -to $ports -startpoints_only -flat]] {
+    # A port reached straight from another port has no instance.
+    if {[$pin is_top_level_port]} {
+      continue
+    }
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[dict exists $registers [$inst getName]]} {
       dict set names [$inst getName] 1
