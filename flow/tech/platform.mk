@@ -13,10 +13,27 @@ PLATFORM_INPUTS    := flow/tech/setup_platform.py \
                       flow/tech/m7_reservation.tcl \
                       flow/tech/vt_share.tcl
 
-PLATFORM_KIT       := $(FLOW_HOME)/platforms/asap7
+PLATFORM_KIT       ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_KIT_FILES := $(PLATFORM_KIT)/config.mk \
-                      $(PLATFORM_KIT)/setRC.tcl \
                       $(PLATFORM_KIT)/openRoad/make_tracks.tcl
+
+# Block settings
+# The thresholds and the macro list are read from the flow's own settings,
+# so that the platform checks exactly the kit files that the flow will use.
+# The reserved M7 phase follows from where the NIC top places the block.
+PLATFORM_VT        := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+PLATFORM_MACROS    := $(shell sed -n 's/^AGG_MACROS *= *//p' flow/config.mk)
+PLATFORM_M7_PHASE  := 2
+
+ifeq ($(strip $(PLATFORM_VT)),)
+$(error flow/config.mk sets no ASAP7_USE_VT)
+endif
+ifeq ($(strip $(PLATFORM_MACROS)),)
+$(error flow/config.mk sets no AGG_MACROS)
+endif
+
+PLATFORM_ARGS      := --kit $(PLATFORM_KIT) --vt '$(PLATFORM_VT)' \
+                      --macros '$(PLATFORM_MACROS)' --m7-phase $(PLATFORM_M7_PHASE)
 
 .PHONY: platform platform-force
 
@@ -28,11 +45,12 @@ platform: $(PLATFORM_READY)
 # alone.
 $(PLATFORM_DIGEST): platform-force
 	@mkdir -p $(PLATFORM_BUILD)
-	@{ sha256sum $(PLATFORM_INPUTS) $(PLATFORM_KIT_FILES) && ls -lR $(PLATFORM_KIT)/lib $(PLATFORM_KIT)/lef; } > $@.new
+	@{ echo "$(PLATFORM_ARGS)" && sha256sum $(PLATFORM_INPUTS) $(PLATFORM_KIT_FILES) && \
+	   ls -lR $(PLATFORM_KIT)/lib $(PLATFORM_KIT)/lef; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PLATFORM_READY): $(PLATFORM_DIGEST)
-	python3 flow/tech/setup_platform.py $(PLATFORM_BUILD)
+	python3 flow/tech/setup_platform.py $(PLATFORM_BUILD) $(PLATFORM_ARGS)
 	touch $@
 
 # The flow's stage inputs name files of the run-time platform, and make
