@@ -35,9 +35,14 @@ endif
 PLATFORM_ARGS      := --kit $(PLATFORM_KIT) --vt '$(PLATFORM_VT)' \
                       --macros '$(PLATFORM_MACROS)' --m7-phase $(PLATFORM_M7_PHASE)
 
-.PHONY: platform platform-force
+.PHONY: platform platform-force platform-faults
 
 platform: $(PLATFORM_READY)
+
+# The set-up must stop, naming the file, on a kit copy with one file
+# removed.
+platform-faults:
+	PLATFORM_KIT=$(PLATFORM_KIT) tests/faults/kit_file_missing.sh
 
 # Digest of every input
 # It is remade on every call but rewritten only when its content changes,

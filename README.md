@@ -91,7 +91,8 @@ pytest, and, for `make model` only, Debian's `rumur`.
 
     make ci
 
-This runs the model's unit tests, the leaf unit benches, `signoff run
+This runs the model's unit tests, the leaf unit benches, a set-up run on a
+copy of the kit with one file removed, which must stop, `signoff run
 signoff/agg.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement with its checks (an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply fails it), the floorplan and
