@@ -21,13 +21,19 @@ SPEF_SCALE = {"OHM": 1e-3, "KOHM": 1.0, "FF": 1.0, "PF": 1e3}
 
 def layer_table(path):
     layers, vias = {}, {}
+    header = None
     for line in Path(path).read_text().splitlines():
-        if not line.strip() or line.startswith("#") or line.startswith("name\t"):
+        if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 5:
+        if header is None:
+            header = fields
+            if header[:4] != ["name", "kind", "resistance", "capacitance"]:
+                fail(f"unexpected header in {path}: {line[:80]}")
+            continue
+        if len(fields) != len(header):
             fail(f"unparsed line in {path}: {line[:80]}")
-        name, kind, resistance, capacitance, _ = fields
+        name, kind, resistance, capacitance = fields[:4]
         if kind == "layer":
             layers[name] = (float(resistance), 0.0 if capacitance == "-" else float(capacitance))
         elif kind == "via":
