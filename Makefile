@@ -18,6 +18,7 @@ include flow/tech/platform.mk
 include flow/flow.mk
 include flow/back.mk
 include scripts/checks.mk
+include scripts/tables.mk
 include model/murphi/model.mk
 
 PLACED_ODB = build/flow/results/asap7/agg/base/3_place.odb

@@ -1,0 +1,30 @@
+# ==================================================================
+# tables.mk : hand-off tables generated from one run
+# ==================================================================
+
+# make tables RUN=008 COMMIT=c898d51 [TABLES_BUILD=folder] [FLOW_VARIANT=name]
+# TABLES_BUILD is the run's build folder, laid out as make signoff leaves
+# it. Every generator fails when one of its inputs is missing.
+TABLES_BUILD    ?= build
+TABLES_VARIANT  ?= $(or $(FLOW_VARIANT),base)
+TABLES_CHECKS    = $(TABLES_BUILD)/checks/$(TABLES_VARIANT)/final
+TABLES_REPORTS   = $(TABLES_BUILD)/flow/reports/asap7/agg/$(TABLES_VARIANT)
+TABLES_LOGS      = $(TABLES_BUILD)/flow/logs/asap7/agg/$(TABLES_VARIANT)
+TABLES_PLATFORM  = $(TABLES_BUILD)/platform/asap7
+TABLES_RUN       = --run '$(RUN)' --commit '$(COMMIT)'
+TABLES_WORK      = build/tables
+
+.PHONY: tables
+
+# The tables are written aside and copied into doc/ together, so that a
+# failed input never leaves them from two different runs.
+tables:
+	@[ -n "$(RUN)" ] && [ -n "$(COMMIT)" ] || { echo "FAIL: give RUN=name COMMIT=sha"; exit 1; }
+	rm -rf $(TABLES_WORK) && mkdir -p $(TABLES_WORK)
+	python3 scripts/write_rc_table.py $(TABLES_RUN) --checks $(TABLES_CHECKS) \
+	  --output $(TABLES_WORK)/rc_table.rst
+	python3 scripts/write_stage_margins.py $(TABLES_RUN) --reports $(TABLES_REPORTS) --logs $(TABLES_LOGS) \
+	  --output $(TABLES_WORK)/stage_margins.rst
+	python3 scripts/write_cell_list.py $(TABLES_RUN) --platform $(TABLES_PLATFORM) --checks $(TABLES_CHECKS) \
+	  --output $(TABLES_WORK)/cell_list.rst
+	cp $(TABLES_WORK)/rc_table.rst $(TABLES_WORK)/stage_margins.rst $(TABLES_WORK)/cell_list.rst doc/
