@@ -3,7 +3,6 @@
 # ==================================================================
 
 PLATFORM_BUILD     := build/platform
-PLATFORM_HOME_DIR  := $(abspath $(PLATFORM_BUILD))
 PLATFORM_READY     := $(PLATFORM_BUILD)/asap7/.ready
 PLATFORM_DIGEST    := $(PLATFORM_BUILD)/inputs.sha256
 
