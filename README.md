@@ -77,7 +77,7 @@ Open items and misses are listed in `signoff/pending`, with their figures.
 | `flow/` | technology set-up, ORFS settings, floorplan and stage scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, plan, review table, integration notes |
+| `doc/` | specification, plan, review table, integration notes, generated RC, stage margin and cell tables |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
@@ -100,4 +100,6 @@ scan check, and `signoff run --early` on the placed database. `.ci/run` calls
 it. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
 the project's own checks (`FLOW_VARIANT=NAME` judges another flow variant,
 with the report in `build/signoff/agg-NAME`); `make model` runs the Murphi
-models.
+models. `make tables RUN=name COMMIT=sha` writes `doc/rc_table.rst`,
+`doc/stage_margins.rst` and `doc/cell_list.rst` from that run's build folder
+(`TABLES_BUILD`, default `build`). The committed tables are from run 008.
