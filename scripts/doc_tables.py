@@ -1,5 +1,5 @@
 # ==================================================================
-# doc_tables.py : shared parts of the generated hand-off tables
+# doc_tables.py : common parts of the generated hand-off tables
 # ==================================================================
 
 import subprocess
