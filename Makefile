@@ -18,6 +18,7 @@ include flow/tech/platform.mk
 include flow/flow.mk
 include flow/back.mk
 include scripts/checks.mk
+include scripts/tables.mk
 include model/murphi/model.mk
 
 PLACED_ODB = build/flow/results/asap7/agg/base/3_place.odb
@@ -47,7 +48,7 @@ test: model-test unit bench
 early: platform flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-ci: model-test unit bench-mutants early
+ci: model-test unit platform-faults bench-mutants early
 
 # ------------------------------------------------------------------
 # Whole sign-off run
