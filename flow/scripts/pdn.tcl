@@ -66,7 +66,9 @@ add_pdn_stripe -grid {core} -layer {M7} -width $m7_width -spacing $m7_spacing \
   -pitch $m7_strap_pitch -offset $m7_start
 
 # Mesh, whose M9 straps are the supply pins
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {9.2} -pitch {21.6} -offset {2.0}
+# M8 runs at a third of the M9 pitch. The minimum-width M7 straps have
+# 12.5 ohm/um, so the M7 run between two M8 straps of one net must stay short.
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {2.0} -pitch {7.2} -offset {2.0}
 add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {9.2} -pitch {21.6} -offset {2.0}
 
 # Vias. The cut pitches keep V6 and V8 arrays within the deck's spacing.
