@@ -293,6 +293,29 @@ so every M7 shape of the grid (via landings and any strap) is drawn at minimum w
 tracks only (review finding R3). A check of the final layout fails on any block shape on M7 that
 overlaps a reserved track.
 
+Sign-off read a static drop of 2.49% on VDD and 2.50% on VSS in run 005, against the limit of
+2.5%. The worst pin was the directory SRAM, which draws 4.3 mW at the west end of the middle
+band. Its drop lay mostly in the upper grid. The M7 straps are 0.032 um wide (12.5 ohm/um) and
+carried the current between M8 straps of one net 21.6 um apart, which took 5.1 of the 15.7 mV on
+VDD and 6.5 of 15.7 mV on VSS. M6 to M8 with their vias took 11 mV on each net, the SRAM's M4
+pins and the M5 straps over it about 4 mV, and the rails and the via stacks from M2 to M5 under
+0.3 mV. The M8 straps are therefore at a pitch of 7.2 um, a third of the M9 pitch. This takes no
+signal track, because M8 carries only the grid and the new M7 to M8 vias land on the existing M7
+straps.
+
+The figures below are estimates on run 005's layout, not sign-off figures. The grid was rebuilt
+on that layout by ``scripts/grid_rebuild.tcl`` and read with sign-off's own IR scripts of run
+005, with the same cell and macro power. The rebuild with the earlier pitch gives back 2.49%
+and 2.50% exactly. The signal routing was not checked again against the new grid, and no DRC
+was run on it.
+
+=====  ==================  ==================  ===================
+Net    M8 pitch 21.6 um    M8 pitch 7.2 um     margin to 2.5%
+=====  ==================  ==================  ===================
+VDD    15.7 mV (2.49%)     7.3 mV (1.16%)      8.4 mV
+VSS    15.7 mV (2.50%)     7.5 mV (1.19%)      8.3 mV
+=====  ==================  ==================  ===================
+
 6.4 RTL freeze and outline
 --------------------------
 
