@@ -303,18 +303,22 @@ pins and the M5 straps over it about 4 mV, and the rails and the via stacks from
 signal track, because M8 carries only the grid and the new M7 to M8 vias land on the existing M7
 straps.
 
-The figures below are estimates on run 005's layout, not sign-off figures. The grid was rebuilt
-on that layout by ``scripts/grid_rebuild.tcl`` and read with sign-off's own IR scripts of run
-005, with the same cell and macro power. The rebuild with the earlier pitch gives back 2.49%
-and 2.50% exactly. The signal routing was not checked again against the new grid, and no DRC
-was run on it.
+The table below gives sign-off's figures of run 005 and the drop estimated on the same layout
+with the new pitch. The estimate is not a sign-off figure.
 
 =====  ==================  ==================  ===================
-Net    M8 pitch 21.6 um    M8 pitch 7.2 um     margin to 2.5%
+Net    run 005, 21.6 um    estimate, 7.2 um    margin to 2.5%
 =====  ==================  ==================  ===================
 VDD    15.7 mV (2.49%)     7.3 mV (1.16%)      8.4 mV
 VSS    15.7 mV (2.50%)     7.5 mV (1.19%)      8.3 mV
 =====  ==================  ==================  ===================
+
+The grid was rebuilt on that layout by ``scripts/grid_rebuild.tcl`` and read with sign-off's own
+IR scripts of run 005, with the same cell and macro power. The rebuild with the earlier pitch
+gives back 2.49% and 2.50% exactly. The new grid differs from the old one only on V7, M8 and V8,
+so no signal layer gains a shape, but the routed signals were not checked against it. The flow's
+KLayout deck on the grid's M6 to M9 shapes alone finds only V7.M8.AUX.2, on every V7 cut of the
+old grid and the new one alike. No DRC of the whole layout was run with the new grid.
 
 6.4 RTL freeze and outline
 --------------------------
