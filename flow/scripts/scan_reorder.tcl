@@ -330,13 +330,34 @@ proc scan_reorder_port_registers {registers} {
 # A chain's first and last flops are port registers. In run 008 the walk
 # ended chain 2 on a flop clocked 58 ps after the port registers' mean at
 # the slow corner, against a limit of 50 ps. Each end is therefore taken
-# from within the window of its part that is clocked nearest that mean;
+# from within the window of its part that is clocked nearest that mean,
+# or from the whole part when none in the window is within the tolerance;
 # the flop moves to the end, and the rest keep their walk order.
 set ::scan_reorder_end_window 48
+set ::scan_reorder_end_tolerance_ps 20.0
 
 proc scan_reorder_pick_end {part side target port_arrivals registers} {
   set count [llength $part]
-  set window [expr {min($::scan_reorder_end_window, $count - 1)}]
+  lassign [scan_reorder_nearest $part $side $target $port_arrivals $registers \
+    [expr {min($::scan_reorder_end_window, $count - 1)}]] best best_offset
+  if {$best eq "" || $best_offset > $::scan_reorder_end_tolerance_ps} {
+    lassign [scan_reorder_nearest $part $side $target $port_arrivals $registers $count] best best_offset
+  }
+  if {$best eq ""} {
+    return $part
+  }
+  set inst [lindex $part $best]
+  set part [lreplace $part $best $best]
+  if {$side eq "first"} {
+    return [linsert $part 0 $inst]
+  }
+  return [concat $part [list $inst]]
+}
+
+# Index and clock offset of the flop nearest the mean within the first or
+# last window flops of a part
+proc scan_reorder_nearest {part side target port_arrivals registers window} {
+  set count [llength $part]
   set best ""
   set best_offset 0.0
   for {set i 0} {$i < $window} {incr i} {
@@ -351,15 +372,7 @@ proc scan_reorder_pick_end {part side target port_arrivals registers} {
       set best_offset $offset
     }
   }
-  if {$best eq ""} {
-    return $part
-  }
-  set inst [lindex $part $best]
-  set part [lreplace $part $best $best]
-  if {$side eq "first"} {
-    return [linsert $part 0 $inst]
-  }
-  return [concat $part [list $inst]]
+  return [list $best $best_offset]
 }
 
 proc scan_reorder_chains {corner port_corner} {
