@@ -111,3 +111,10 @@ path-classes:
 	  sed -n '/^setup \|^hold /,$$p' $$out.log > $$out; \
 	  head -14 $$out; echo; \
 	done
+
+# Hold buffers of the final database by the path they serve
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(CHECKS_WORK)
+	$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(CHECKS_FINAL) 2>&1 \
+	  | grep -v ORD-0039 | tee $(CHECKS_WORK)/hold_buffers.txt
