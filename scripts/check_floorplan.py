@@ -248,10 +248,47 @@ for bterm in block.getBTerms():
 # ------------------------------------------------------------------
 
 
-def is_buffer(inst):
-    # Buffers, the HB delay cells (HB1xp67 to HB4xp67, whose names the
-    # drive-strength pattern x<digit> missed) and inverters
-    return re.match(r"(BUF|HB\d|INV|CKINV)", inst.getMaster().getName()) is not None
+TRACE_CLASSES = {
+    "buffer":   re.compile(r"BUFx\d+f?_ASAP7_75t_(R|L|SL|SRAM)$"),
+    "delay":    re.compile(r"HB[1-4]xp67_ASAP7_75t_(R|L|SL|SRAM)$"),
+    "inverter": re.compile(r"(INVx(\d+|p33|p67)|CKINVDCx\d+(p\d+)?)_ASAP7_75t_(R|L|SL|SRAM)$"),
+}
+trace_classes = {}
+unclassified = {}
+
+
+def trace_class(inst):
+    """Class of a cell met on a scan or clock trace, from its master.
+
+    buffer    BUFx<n> and BUFx<n>f (BUFx2 to BUFx24, BUFx4f to BUFx16f)
+    delay     the hold buffers HB1xp67 to HB4xp67
+    inverter  INVxp33, INVxp67, INVx<n> and the clock inverters CKINVDCx<n>
+    logic     any cell with no signal input or more than one (gates,
+              flops, clock gates, ties and macros)
+
+    A buffer, delay cell or inverter must end in _ASAP7_75t_R, _L, _SL or
+    _SRAM and have exactly the pins A and Y. The clock and data traces go
+    back through all three, and a chain is followed forward through
+    buffers and delay cells only. Any other cell with one signal input, or
+    a named one with other pins, is unclassified. It fails the check,
+    because a buffer that the traces cannot see cuts a chain or hides a
+    clock domain.
+    """
+    master = inst.getMaster()
+    name = master.getName()
+    if name not in trace_classes:
+        terms = [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
+        inputs = [term.getName() for term in terms if term.getIoType() == "INPUT"]
+        outputs = [term.getName() for term in terms if term.getIoType() == "OUTPUT"]
+        kind = next((kind for kind, pattern in TRACE_CLASSES.items() if pattern.match(name)), None)
+        if master.isBlock() or len(inputs) != 1:
+            kind = kind or "logic"
+        if kind is None or (kind != "logic" and (inputs, outputs) != (["A"], ["Y"])):
+            kind = "unclassified"
+        trace_classes[name] = kind
+    if trace_classes[name] == "unclassified":
+        unclassified.setdefault(name, inst.getName())
+    return trace_classes[name]
 
 
 def driver(net):
@@ -275,7 +312,7 @@ def clock_root(inst):
         master = source.getInst().getMaster().getName()
         if master.startswith("ICG"):
             net = source.getInst().findITerm("CLK").getNet()
-        elif is_buffer(source.getInst()):
+        elif trace_class(source.getInst()) in ("buffer", "delay", "inverter"):
             net = source.getInst().findITerm("A").getNet()
         else:
             return None
@@ -288,20 +325,20 @@ def data_source(inst):
         source = driver(net)
         if source is None:
             return None
-        if not is_buffer(source.getInst()):
+        if trace_class(source.getInst()) not in ("buffer", "delay", "inverter"):
             return source.getInst()
         net = source.getInst().findITerm("A").getNet()
     return None
 
 
 def forward(net):
-    """SI pins and output ports reached from a net through buffers."""
+    """SI pins and output ports reached from a net through buffers and delay cells."""
     reached = []
     for iterm in net.getITerms():
         inst = iterm.getInst()
         if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI":
             reached.append(iterm)
-        elif iterm.isInputSignal() and is_buffer(inst) and not inst.getMaster().getName().startswith("INV"):
+        elif iterm.isInputSignal() and trace_class(inst) in ("buffer", "delay"):
             output = inst.findITerm("Y").getNet()
             if output is not None:
                 reached.extend(forward(output))
@@ -359,6 +396,8 @@ for chain in range(CLK_CHAINS + 1):
     check(members[-1].getName() not in first_stages,
           f"scan: chain {chain} ends on synchronizer first stage {members[-1].getName()}")
 
+for master, inst in sorted(unclassified.items()):
+    check(False, f"scan: cannot classify {master} ({inst}) on a scan or clock trace")
 check(len(on_chain) == len(scan_flops), f"scan: {len(scan_flops) - len(on_chain)} scan flops on no chain")
 clk_lengths = [lengths.get(chain, 0) for chain in range(CLK_CHAINS)]
 if min(clk_lengths) > 0:
