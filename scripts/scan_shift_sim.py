@@ -95,6 +95,8 @@ def trace_chain(chain, instances, loads, aliases):
 
 
 def reported_lengths(report):
+    if not Path(report).is_file():
+        fail(f"no chains report {report}")
     lengths = {}
     for line in Path(report).read_text().splitlines():
         match = re.match(r"chain\s+(\d+)\s+\S+\s+(\d+)\s+flops", line)
@@ -102,6 +104,8 @@ def reported_lengths(report):
             lengths[int(match.group(1))] = int(match.group(2))
         elif line.strip():
             fail(f"unparsed line in {report}: {line.strip()[:80]}")
+    if sorted(lengths) != list(range(CHAINS)):
+        fail(f"{report} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
     return lengths
 
 
