@@ -10,6 +10,7 @@
 # typed in here rather than read from the flow, so that a wrong phase in
 # the technology set-up is caught as well.
 
+import os
 import sys
 
 import odb
@@ -33,6 +34,8 @@ def fail(message):
 
 if len(sys.argv) != 2:
     fail("usage: check_m7_reservation.py DATABASE.odb")
+if not os.path.isfile(sys.argv[1]):
+    fail(f"no database {sys.argv[1]}")
 
 database = openroad.Design.createDetachedDb()
 database = odb.read_db(database, sys.argv[1])
