@@ -47,7 +47,7 @@ test: model-test unit bench
 early: platform flow-check
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-ci: model-test unit bench-mutants early
+ci: model-test unit bench-mutants early check-faults
 
 # ------------------------------------------------------------------
 # Whole sign-off run

@@ -19,7 +19,7 @@ CHECKS_PLACED   = $(CHECKS_RESULTS)/3_place.odb
 CHECKS_FINAL    = $(CHECKS_RESULTS)/6_final.odb
 CHECKS_NETLIST  = $(CHECKS_RESULTS)/1_2_yosys.v
 
-.PHONY: own-checks own-checks-placed
+.PHONY: own-checks own-checks-placed check-faults
 
 # ------------------------------------------------------------------
 # One check
@@ -87,3 +87,15 @@ own-checks-placed:
 	  --config flow/config.mk --outline $(CHECKS_OBJECTS)/outline.mk \
 	  --reservation $(CHECKS_PLATFORM)/m7_reservation.tcl)
 	$(own_checks_verdict)
+
+# ------------------------------------------------------------------
+# Each check on a bad input
+# ------------------------------------------------------------------
+
+# Small blocks are built on the spot. The floorplan and M7 checks take a
+# copy of this variant's placed database, so no routed database is needed.
+check-faults: platform flow-place
+	mkdir -p $(CHECKS_WORK)
+	FAULT_PLATFORM=$(CHECKS_PLATFORM) FAULT_PLACED_ODB=$(CHECKS_PLACED) \
+	  FAULT_OUTLINE=$(CHECKS_OBJECTS)/outline.mk \
+	  $(CHECKS_PYTHON) -m pytest -q -s -p no:cacheprovider --basetemp=$(CHECKS_WORK)/faults tests/faults
