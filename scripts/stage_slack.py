@@ -30,7 +30,7 @@ ROW = re.compile(r"^(\S+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$")
 
 
 def stage_report_slack(path, stage):
-    """Least setup_wns_ps over the corner rows of one stage's slack table."""
+    """Least setup_wns_ps over the corner rows of one stage's slack table, slow among them."""
     if not Path(path).is_file():
         fail(f"no stage report {path}")
     lines = Path(path).read_text().splitlines()
@@ -48,6 +48,8 @@ def stage_report_slack(path, stage):
         slacks[match.group(2)] = float(match.group(3))
     if not slacks:
         fail(f"the slack table of {path} has no corner")
+    if "slow" not in slacks:
+        fail(f"the slack table of {path} has no slow corner")
     corner = min(slacks, key=slacks.get)
     return slacks[corner], f"{Path(path).name}, corner {corner}"
 
@@ -61,7 +63,10 @@ def metric_slack(path, key):
         fail(f"cannot read {path}: {error}")
     if key not in metrics:
         fail(f"{path} has no {key}")
-    return float(metrics[key]), f"{Path(path).name}, {key}"
+    try:
+        return float(metrics[key]), f"{Path(path).name}, {key}"
+    except (TypeError, ValueError):
+        fail(f"{path} gives {key} as {metrics[key]!r}, not a number")
 
 
 def stage_slack(stage, reports, logs):

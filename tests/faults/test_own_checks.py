@@ -48,7 +48,7 @@ def fails(check, command, *says, **env):
         assert lines, f"exit {code}, but no FAIL line says '{text}':\n{output[-3000:]}"
         print(f"\n{check}: {lines[0]}", end="")
         found.append(lines[0])
-    return found
+    return found, output
 
 
 # ------------------------------------------------------------------
@@ -182,7 +182,7 @@ def test_rc_correlation(tmp_path):
 
     # M5 capacitance 20% under extraction
     low = dict(extracted, M5=(extracted["M5"][0], 0.8 * extracted["M5"][1]))
-    line, = fails("rc_correlation", check + layer_tables(tmp_path / "low", low), "M5 C off by")
+    (line,), _ = fails("rc_correlation", check + layer_tables(tmp_path / "low", low), "M5 C off by")
     assert re.fullmatch(r"FAIL: M5 C off by \+2[45]\.\d%", line), line
 
 
@@ -245,6 +245,14 @@ def test_stage_margins_missing_input(tmp_path):
     (logs / "3_5_place_dp.json").write_text("{}")
     (reports / "6_final_agg.rpt").write_text("stage          corner   setup_wns_ps setup_tns_ps  hold_wns_ps\n")
     fails("stage_margins", check, "placement unread, detailed_route unread")
+
+    # a metric left undefined, and a table without its slow corner row
+    (logs / "3_5_place_dp.json").write_text(json.dumps({"detailedplace__timing__setup__ws": "N/A"}))
+    slack_report(reports / "4_cts_agg.rpt", "cts", 31.0)
+    text = (reports / "4_cts_agg.rpt").read_text()
+    (reports / "4_cts_agg.rpt").write_text(re.sub(r"^cts\s+slow .*\n", "", text, flags=re.M))
+    _, output = fails("stage_margins", check, "placement unread, clock_tree unread, detailed_route unread")
+    assert "not a number" in output and "has no slow corner" in output, output
 
 
 # ------------------------------------------------------------------
