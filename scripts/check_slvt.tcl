@@ -23,6 +23,22 @@ if {[catch {read_db $::env(CHECK_ODB)} message]} {
   exit 1
 }
 
+# A logic cell of no known flavour would count as not SLVT, so it fails.
+set unknown {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} [$master getName]]} {
+    dict incr unknown [$master getName]
+  }
+}
+if {[dict size $unknown] > 0} {
+  puts "FAIL: no threshold flavour in the names of [join [dict keys $unknown] {, }]"
+  exit 1
+}
+
 if {[catch {check_slvt_share $limit_percent} percent]} {
   puts "FAIL: $percent"
   exit 1

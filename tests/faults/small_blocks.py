@@ -100,13 +100,42 @@ def reset_block(unreset_valid=False):
 # Threshold flavours
 # ------------------------------------------------------------------
 
-def vt_block(slvt_cells, total_cells=10):
-    """A buffer chain with slvt_cells of its total_cells in SLVT."""
+def vt_block(slvt_cells, total_cells=10, last_master=None):
+    """A buffer chain with slvt_cells of its total_cells in SLVT.
+
+    last_master, when given, replaces the master of the last buffer.
+    """
     ports = [("input", 1, "clk"), ("output", 1, "scan_out")]
     wires = [f"stage_{index}" for index in range(total_cells - 1)]
     nets = ["clk"] + wires + ["scan_out"]
     cells = []
     for index in range(total_cells):
         flavour = "SL" if index < slvt_cells else "R"
-        cells.append((f"BUFx2_ASAP7_75t_{flavour}", f"buffer_{index}", {"A": nets[index], "Y": nets[index + 1]}))
+        master = last_master if last_master and index == total_cells - 1 else f"BUFx2_ASAP7_75t_{flavour}"
+        cells.append((master, f"buffer_{index}", {"A": nets[index], "Y": nets[index + 1]}))
     return netlist(ports, wires, cells)
+
+
+def buffer_lef(master):
+    """LEF of a made-up buffer on the kit's site, pins without shapes."""
+    return f"""VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO {master}
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 0.324 BY 0.27 ;
+  SITE asap7sc7p5t ;
+  PIN A
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END Y
+END {master}
+
+END LIBRARY
+"""

@@ -55,13 +55,16 @@ def fails(check, command, *says, **env):
 # Inputs
 # ------------------------------------------------------------------
 
-def build_odb(netlist, work):
+def build_odb(netlist, work, extra_lef=None):
     """Link a small netlist on the kit's LEF and write its database."""
     work.mkdir(parents=True, exist_ok=True)
     (work / "block.v").write_text(netlist)
     lefs = sorted((PLATFORM / "lef").glob("asap7_tech_*.lef")) + \
         sorted((PLATFORM / "lef").glob("asap7sc7p5t_28_[RS]*_1x_*.lef"))
     assert len(lefs) == 4, f"technology, R, SL and SRAM LEF expected in {PLATFORM / 'lef'}, found {lefs}"
+    if extra_lef:
+        (work / "extra.lef").write_text(extra_lef)
+        lefs.append(work / "extra.lef")
     script = [f"read_lef {lef}" for lef in lefs]
     script += [f"read_verilog {work / 'block.v'}", "link_design agg_top", f"write_db {work / 'block.odb'}"]
     (work / "block.tcl").write_text("\n".join(script) + "\n")
@@ -271,6 +274,11 @@ def test_slvt_share_missing_input(tmp_path):
     fails("slvt_share", check, "no database", CHECK_ODB=str(tmp_path / "none.odb"))
     fails("slvt_share", check, "holds no logic cell",
           CHECK_ODB=str(build_odb(small_blocks.vt_block(0, 0), tmp_path / "empty")))
+
+    # a buffer of a flavour the kit does not have, which would count as not SLVT
+    master = "BUFx2_ASAP7_75t_UL"
+    odb = build_odb(small_blocks.vt_block(3, last_master=master), tmp_path / "unknown", small_blocks.buffer_lef(master))
+    fails("slvt_share", check, f"no threshold flavour in the names of {master}", CHECK_ODB=str(odb))
 
 
 # ------------------------------------------------------------------
