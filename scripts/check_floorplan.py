@@ -73,6 +73,12 @@ for path in (options.odb, options.config, options.outline, options.reservation):
     if not os.path.isfile(path):
         sys.exit(f"check_floorplan: FAIL, missing {path}")
 
+with open(options.reservation) as source:
+    reservation = dict(re.findall(r"set ::m7_reservation\((\w+)\)\s+(\S+)", source.read()))
+missing = [key for key in ("offset", "phase", "pitch", "period") if key not in reservation]
+if missing:
+    sys.exit(f"check_floorplan: FAIL, {options.reservation} sets no {', '.join(missing)}")
+
 spec = importlib.util.spec_from_file_location("floorplan", os.path.join(ROOT, "flow", "floorplan.py"))
 floorplan = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(floorplan)
@@ -163,6 +169,8 @@ def pin_side(inst):
         found, x, y = iterm.getAvgXY()
         if found:
             xs.append(x)
+    if not xs:
+        return "nowhere"
     middle = (box.xMin() + box.xMax()) / 2
     return "east" if sum(xs) / len(xs) > middle else "west"
 
@@ -410,10 +418,6 @@ print(f"scan: {len(lengths)} chains, clk {min(clk_lengths)} to {max(clk_lengths)
 # Routing layers and the M7 reservation
 # ------------------------------------------------------------------
 
-reservation = {}
-with open(options.reservation) as source:
-    for key, value in re.findall(r"set ::m7_reservation\((\w+)\)\s+(\S+)", source.read()):
-        reservation[key] = value
 m7 = tech.getDB().getTech().findLayer(reservation.get("layer", "M7"))
 first = round((float(reservation["offset"]) + int(reservation["phase"]) * float(reservation["pitch"])) * dbu)
 step = round(int(reservation["period"]) * float(reservation["pitch"]) * dbu)

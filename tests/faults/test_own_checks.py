@@ -303,9 +303,9 @@ def test_m7_reservation_missing_input(tmp_path):
 # floorplan and scan, on the placed database
 # ------------------------------------------------------------------
 
-def floorplan_check(odb, outline=OUTLINE):
+def floorplan_check(odb, outline=OUTLINE, reservation=PLATFORM / "m7_reservation.tcl"):
     return OPENROAD + ["-python", "scripts/check_floorplan.py", "--odb", odb, "--config", "flow/config.mk",
-                       "--outline", outline, "--reservation", PLATFORM / "m7_reservation.tcl"]
+                       "--outline", outline, "--reservation", reservation]
 
 
 def test_floorplan(tmp_path):
@@ -321,3 +321,6 @@ def test_floorplan_missing_input(tmp_path):
     (tmp_path / "outline.mk").write_text("# outline of another design\n")
     fails("floorplan", floorplan_check(PLACED_ODB, tmp_path / "none.mk"), "missing")
     fails("floorplan", floorplan_check(PLACED_ODB, tmp_path / "outline.mk"), "outline.mk holds no measured area")
+    (tmp_path / "reservation.tcl").write_text("set ::m7_reservation(layer) M7\n")
+    fails("floorplan", floorplan_check(PLACED_ODB, reservation=tmp_path / "reservation.tcl"),
+          "sets no offset, phase, pitch, period")
