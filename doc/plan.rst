@@ -509,4 +509,8 @@ stage margins          placement, clock tree, global and detailed route each mee
 
 The floorplan, pin, orientation and layer checks also run in CI on the placed design. A check
 that cannot run fails, and until sign-off passes each miss is listed in signoff/pending with its
-figure.
+figure. CI also runs each check of the table on a bad input, on a missing file and on an empty
+report section, and fails unless the check fails on each (``make check-faults``, in
+``tests/faults``). The scan, reset, SLVT and RC checks get small blocks built for the test, the
+margin and correlation checks small report files, and the floorplan and M7 checks a damaged copy of
+the placed design.

@@ -95,8 +95,9 @@ This runs the model's unit tests, the leaf unit benches, `signoff run
 signoff/agg.toml --only lock,design,bench,mutants,coverage`, the flow through
 placement with its checks (an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply fails it), the floorplan and
-scan check, and `signoff run --early` on the placed database. `.ci/run` calls
-it. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
+scan check, `signoff run --early` on the placed database, and `make
+check-faults`, which shows each of the project's own checks failing on a bad
+input and on a missing one (`tests/faults`). `.ci/run` calls it. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
 the project's own checks (`FLOW_VARIANT=NAME` judges another flow variant,
 with the report in `build/signoff/agg-NAME`); `make model` runs the Murphi
 models.
