@@ -81,12 +81,12 @@ def slack_report(path, stage, slow_ps):
                     f"{stage:<14s} fast     {slow_ps + 150:12.1f}          0.0          5.0\n")
 
 
-def stage_reports(work, final_ps=12.0):
+def stage_reports(work):
     """Stage reports and the placement metric, each stage above its margin."""
     reports, logs = work / "reports", work / "logs"
     slack_report(reports / "4_cts_agg.rpt", "cts", 31.0)
     slack_report(reports / "5_1_grt_agg.rpt", "grt", 20.4)
-    slack_report(reports / "6_final_agg.rpt", "final", final_ps)
+    slack_report(reports / "6_final_agg.rpt", "final", 12.0)
     logs.mkdir(parents=True, exist_ok=True)
     (logs / "3_5_place_dp.json").write_text(json.dumps({"detailedplace__timing__setup__ws": 66.07}))
     return reports, logs
