@@ -114,6 +114,14 @@ proc scan_reorder_port_named_nets {block} {
   return $nets
 }
 
+# Stops when a net still carries a port's name away from the port
+proc scan_reorder_port_name_guard {block} {
+  set left [scan_reorder_port_named_nets $block]
+  if {[llength $left]} {
+    error "scan_reorder: [llength $left] nets still carry a port's name away from the port, first [[lindex $left 0] getName]"
+  }
+}
+
 # Driver of every input pin other than the scan flops' SI pins, by pin,
 # to prove that the restitch leaves the function alone
 proc scan_reorder_functional_drivers {block} {
@@ -628,10 +636,7 @@ proc scan_reorder_chains {corner port_corner} {
     $net rename $name
     incr renamed
   }
-  set left [scan_reorder_port_named_nets $block]
-  if {[llength $left]} {
-    error "scan_reorder: [llength $left] nets still carry a port's name away from the port, first [[lindex $left 0] getName]"
-  }
+  scan_reorder_port_name_guard $block
   puts "scan_reorder: $renamed nets named after a port they no longer reach were renamed"
 
   set report [open $::env(REPORTS_DIR)/scan_chains.txt w]

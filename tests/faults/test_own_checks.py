@@ -324,3 +324,14 @@ def test_floorplan_missing_input(tmp_path):
     (tmp_path / "reservation.tcl").write_text("set ::m7_reservation(layer) M7\n")
     fails("floorplan", floorplan_check(PLACED_ODB, reservation=tmp_path / "reservation.tcl"),
           "sets no offset, phase, pitch, period")
+
+
+# ------------------------------------------------------------------
+# Restitch guard
+# ------------------------------------------------------------------
+
+def test_restitch_port_name_guard(tmp_path):
+    assert PLACED_ODB.is_file(), f"no placed database {PLACED_ODB}"
+    found, output = fails("restitch_guard", OPENROAD + [FAULTS / "restitch_port_name.tcl"],
+                          "nets still carry a port's name", FAULT_ODB=PLACED_ODB)
+    assert "guard passes on the placed database" in output, output[-3000:]
