@@ -59,10 +59,11 @@ ci: model-test unit bench-mutants early
 SIGNOFF_OUT = build/signoff/agg$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
 FINAL_ODB   = build/flow/results/asap7/agg/$(FLOW_VARIANT)_eco/6_final.odb
 
-signoff: flow-eco
+signoff: handoff-views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -D eco=$(FLOW_VARIANT)_eco \
 	  --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECKS_FINAL=$(FINAL_ODB) CHECKS_VARIANT=$(FLOW_VARIANT) \
 	  CHECKS_SIGNOFF=$(SIGNOFF_OUT)/report.json CHECKS_WORK=build/checks/$(FLOW_VARIANT) || status=1; \
+	$(HANDOFF_CHECK) || status=1; \
 	exit $$status

@@ -115,22 +115,75 @@ do-flow-eco:
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Each Liberty view is written in a session that loads only its corner,
-# because with both loaded the fast view takes the slow clock-to-output.
-HANDOFF_DIR     = $(AGG_ROOT)/build/handoff
-HANDOFF_SOURCE  = $(ECO_RESULTS)
-HANDOFF_CORNERS = slow fast
+# The views are built from the ECO's final database. A database built
+# elsewhere is named with HANDOFF_SOURCE (or each file on its own), and
+# HANDOFF_AFTER= then keeps the flow's stages from running.
+HANDOFF_AFTER       ?= flow-eco
+HANDOFF_SOURCE      ?= $(ECO_RESULTS)
+HANDOFF_ODB         ?= $(HANDOFF_SOURCE)/6_final.odb
+HANDOFF_GDS         ?= $(HANDOFF_SOURCE)/6_final.gds
+HANDOFF_SPEF_SLOW   ?= $(HANDOFF_SOURCE)/6_final.spef
+HANDOFF_SPEF_FAST   ?= $(HANDOFF_SOURCE)/6_final.spef
+HANDOFF_CHAINS      ?= $(FLOW_REPORTS)/scan_chains.txt
+HANDOFF_PLATFORM    ?= $(FLOW_PLATFORM)
+HANDOFF_DIR         ?= $(AGG_ROOT)/build/handoff
+HANDOFF_WORK        ?= $(AGG_ROOT)/build/handoff_work
+HANDOFF_THREADS     ?= 4
 
-.PHONY: handoff
-handoff: flow-eco
-	mkdir -p $(HANDOFF_DIR)
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(BACK_ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=$(corner) run \
-	    RUN_SCRIPT=$(BACK_SCRIPTS)/handoff.tcl RUN_LOG_NAME_STEM=8_handoff_$(corner) \
-	    AGG_HANDOFF_DIR=$(HANDOFF_DIR) AGG_HANDOFF_CORNER=$(corner) \
-	    AGG_HANDOFF_ABSTRACT=$(if $(filter $(corner),$(firstword $(HANDOFF_CORNERS))),1,0) \
-	    AGG_HANDOFF_SDC="$(AGG_ROOT)/constraints/agg_func.sdc" &&) true
-	cp $(HANDOFF_SOURCE)/6_final.gds  $(HANDOFF_DIR)/agg_top.gds
-	cp $(HANDOFF_SOURCE)/6_final.spef $(HANDOFF_DIR)/agg_top.spef
-	cp $(AGG_ROOT)/constraints/agg_common.sdc $(AGG_ROOT)/constraints/agg_func.sdc \
-	  $(AGG_ROOT)/constraints/agg_shift.sdc $(HANDOFF_DIR)/
+# Kit views of each corner, macros included
+HANDOFF_LIBS_ss  = $(shell env -C $(AGG_ROOT) $(ORFS_MAKE) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+HANDOFF_LIBS_ff  = $(shell env -C $(AGG_ROOT) $(ORFS_MAKE) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+HANDOFF_LIBS_tt  = $(shell env -C $(AGG_ROOT) $(ORFS_MAKE) print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+                   | sed -n 's/^[A-Z_]*: //p')
+HANDOFF_TECH_LEF = $(shell env -C $(AGG_ROOT) $(ORFS_MAKE) print-TECH_LEF | sed -n 's/^TECH_LEF: //p')
+
+# ASAP7's extraction rules hold one RC corner, so the typical model takes
+# the slow corner's SPEF.
+HANDOFF_SPEF_ss = $(HANDOFF_SPEF_SLOW)
+HANDOFF_SPEF_tt = $(HANDOFF_SPEF_SLOW)
+HANDOFF_SPEF_ff = $(HANDOFF_SPEF_FAST)
+
+HANDOFF_OPENROAD = nice -n 10 openroad -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_LARGE    = agg_top.gds agg_top.v agg_top_physical.v agg_top_slow.spef agg_top_fast.spef
+
+.PHONY: handoff handoff-views handoff-check
+
+handoff: handoff-views
+	$(HANDOFF_CHECK)
+
+handoff-views: $(HANDOFF_AFTER)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@echo "handoff: netlists, abstract and scan chains from $(HANDOFF_ODB)"
+	@AGG_HANDOFF_ODB=$(HANDOFF_ODB) AGG_HANDOFF_LIBS="$(HANDOFF_LIBS_ss)" AGG_HANDOFF_DIR=$(HANDOFF_DIR) \
+	  AGG_HANDOFF_RESERVATION=$(HANDOFF_PLATFORM)/m7_reservation.tcl \
+	  AGG_HANDOFF_SHIFT_SDC=$(AGG_ROOT)/constraints/agg_shift.sdc AGG_HANDOFF_CHAINS_REPORT=$(HANDOFF_CHAINS) \
+	  $(HANDOFF_OPENROAD) $(BACK_SCRIPTS)/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1
+	@echo "handoff: SDC of modes func and shift"
+	@$(foreach mode,func shift,\
+	  AGG_HANDOFF_ODB=$(HANDOFF_ODB) AGG_HANDOFF_CORNERS="ss tt ff" AGG_HANDOFF_MODE=$(mode) \
+	    AGG_HANDOFF_LIBS_SS="$(HANDOFF_LIBS_ss)" AGG_HANDOFF_LIBS_TT="$(HANDOFF_LIBS_tt)" \
+	    AGG_HANDOFF_LIBS_FF="$(HANDOFF_LIBS_ff)" AGG_HANDOFF_SPEF_SS=$(HANDOFF_SPEF_ss) \
+	    AGG_HANDOFF_SPEF_TT=$(HANDOFF_SPEF_tt) AGG_HANDOFF_SPEF_FF=$(HANDOFF_SPEF_ff) \
+	    AGG_HANDOFF_MODE_SDC=$(AGG_ROOT)/constraints/agg_$(mode).sdc AGG_HANDOFF_OUTPUT=$(HANDOFF_DIR)/agg_$(mode).sdc \
+	    $(HANDOFF_OPENROAD) $(BACK_SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(mode).log 2>&1 &&) true
+	@echo "handoff: timing models at SS, TT and FF"
+	@$(foreach corner,ss tt ff,\
+	  AGG_HANDOFF_ODB=$(HANDOFF_ODB) AGG_HANDOFF_CORNER=$(corner) AGG_HANDOFF_LIBS="$(HANDOFF_LIBS_$(corner))" \
+	    AGG_HANDOFF_SPEF=$(HANDOFF_SPEF_$(corner)) AGG_HANDOFF_SDC=$(HANDOFF_DIR)/agg_func.sdc \
+	    AGG_HANDOFF_LIB=$(HANDOFF_DIR)/agg_top_$(corner).lib \
+	    $(HANDOFF_OPENROAD) $(BACK_SCRIPTS)/handoff.tcl > $(HANDOFF_WORK)/liberty_$(corner).log 2>&1 &&) true
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/agg_top.gds
+	cp $(HANDOFF_SPEF_SLOW) $(HANDOFF_DIR)/agg_top_slow.spef
+	cp $(HANDOFF_SPEF_FAST) $(HANDOFF_DIR)/agg_top_fast.spef
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_LARGE) > MANIFEST.sha256
+
+# The check reads the views back: each Liberty model against the block's
+# timing at its corner, each SDC alone, the LEF and the manifest.
+HANDOFF_CHECK = $(PYTHON) $(AGG_ROOT)/scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check \
+  --libs-ss $(HANDOFF_LIBS_ss) --libs-tt $(HANDOFF_LIBS_tt) --libs-ff $(HANDOFF_LIBS_ff) \
+  --tech-lef $(HANDOFF_TECH_LEF) --reservation $(HANDOFF_PLATFORM)/m7_reservation.tcl \
+  --func-sdc $(AGG_ROOT)/constraints/agg_func.sdc --shift-sdc $(AGG_ROOT)/constraints/agg_shift.sdc
+
+handoff-check:
+	$(HANDOFF_CHECK)
