@@ -18,6 +18,7 @@ import tempfile
 TOLERANCE_PS = 3.0
 
 CORNERS = {"ss": "slow", "tt": "slow", "ff": "fast"}
+LARGE_VIEWS = ("agg_top.gds", "agg_top.v", "agg_top_physical.v", "agg_top_slow.spef", "agg_top_fast.spef")
 MODES = ("func", "shift")
 SDC_COMMANDS = {
     "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty",
@@ -98,7 +99,7 @@ def check_manifest(views):
     if not os.path.isfile(path):
         fail(f"manifest: no {path}")
         return
-    entries = 0
+    listed = set()
     with open(path) as file:
         for number, line in enumerate(file, 1):
             match = re.fullmatch(r"([0-9a-f]{64})  (\S+)\n?", line)
@@ -106,6 +107,7 @@ def check_manifest(views):
                 fail(f"manifest: line {number} is not 'SHA256  FILE'")
                 continue
             digest, name = match.groups()
+            listed.add(name)
             target = os.path.join(views, name)
             if not os.path.isfile(target):
                 fail(f"manifest: {name} is missing")
@@ -116,11 +118,10 @@ def check_manifest(views):
                     hasher.update(block)
             if hasher.hexdigest() != digest:
                 fail(f"manifest: {name} does not match its checksum")
-            entries += 1
-    for name in ("agg_top.gds", "agg_top.v", "agg_top_physical.v", "agg_top_slow.spef", "agg_top_fast.spef"):
-        if not os.path.isfile(os.path.join(views, name)):
-            fail(f"manifest: view {name} is missing")
-    print(f"manifest: {entries} views match their checksums")
+    for name in LARGE_VIEWS:
+        if name not in listed:
+            fail(f"manifest: {name} is not listed")
+    print(f"manifest: {len(listed)} views checked against their checksums")
 
 
 # ------------------------------------------------------------------
@@ -359,7 +360,7 @@ FIGURES = """
 set_propagated_clock [all_clocks]
 foreach name {ports} {
   set port [get_ports $name]
-  foreach side {max min} {
+  foreach side {max_rise max_fall min_rise min_fall} {
     set slack [get_property $port slack_$side]
     puts "FIGURE $name $side $slack"
   }
@@ -412,7 +413,7 @@ link_design agg_top_model
         else:
             worst, misses = {}, {}
             for name, direction in sorted(ports.items()):
-                for side in ("max", "min"):
+                for side in ("max_rise", "max_fall", "min_rise", "min_fall"):
                     block = figures.get(("block", name, side))
                     model_figure = figures.get(("model", name, side))
                     try:
@@ -422,11 +423,11 @@ link_design agg_top_model
                         continue
                     if abs(difference) > 1e20:
                         continue
-                    label = classes[(direction, side)]
-                    if abs(difference) > TOLERANCE_PS:
+                    label = classes[(direction, side[:3])]
+                    if abs(difference) > TOLERANCE_PS and name not in misses.get(label, []):
                         misses.setdefault(label, []).append(name)
                     if label not in worst or abs(difference) > abs(worst[label][0]):
-                        worst[label] = (difference, name, float(block))
+                        worst[label] = (difference, f"{name} {side[4:]}", float(block))
             for label in classes.values():
                 if label not in worst:
                     fail(f"liberty {corner}: no {label} arc compared")

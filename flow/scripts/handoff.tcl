@@ -17,9 +17,9 @@ read_spef -corner $corner $::env(AGG_HANDOFF_SPEF)
 # Mode constraints
 # ------------------------------------------------------------------
 
-# The model would count the SDC's port driver into every arc (25 ps on the
-# clock port), so set_driving_cell is skipped and the top applies its own
-# drivers. Port delays are only noted with their clock: the arcs below are
+# The model would count the SDC's port driver into every arc, so
+# set_driving_cell is skipped and the top applies its own drivers. Port
+# delays are only noted with their clock, because the arcs below are
 # measured from the clock edge.
 set port_clocks {}
 proc note_port_delay {arguments} {
@@ -51,7 +51,7 @@ write_timing_model -library_name agg_top_$corner -cell_name agg_top $model.raw
 # ------------------------------------------------------------------
 
 # write_timing_model leaves out set_timing_derate (5% OCV here, 10% on the
-# SRAMs), which made input setup and hold 30 to 38 ps optimistic at SS in
+# SRAMs), which made input setup and hold up to 38 ps optimistic at SS in
 # run 008, and it gives each output one clock-to-output table, from the
 # latest register. Every constraint and clock-to-output table is measured
 # again with the derates, from the clock edge with no uncertainty, and the
