@@ -82,8 +82,9 @@ routes no signals over the block on M8 or M9. One third of the M7 tracks over th
 left free of every block shape for the top's host-to-MAC buses. M7 is vertical, with track k
 at x = 0.016 + 0.064k um from the block's die origin. The reserved tracks are k = 2 mod 3,
 with centrelines at x = 0.144 + 0.192m um. Over the block the top's signals use these tracks
-only. The LEF view must obstruct M7 only where the block has shapes, so that the reserved
-tracks stay open to the top's router.
+only. The LEF view obstructs M7 everywhere except on the reserved tracks, each of which is left
+open by one minimum wire and its spacing on both sides, so that they stay open to the top's
+router.
 
 Placed in R0 or MX with its die origin at x = X in the top, the block has its reserved
 centrelines at x = X + 0.144 + 0.192m um. X must be a multiple of the M7 pitch (0.064 um) for
@@ -103,20 +104,25 @@ also 2.5%, the block's share must be reduced before the top grid is planned. The
 7. Hand-off views
 =================
 
-The Makefile builds the views below from the final database.
+``make handoff`` builds the views below from the final database into ``build/handoff`` and reads
+them back. The small text views are also kept in ``handoff/``, whose README gives how each is
+made and what the timing models leave out.
 
 ==========  =============================================================================
 View        Content
 ==========  =============================================================================
 GDS         layout of the block, with the kit's standard cells merged
-LEF         abstract with pins, M9 supply pins and obstructions
-Liberty     timing model of the block, one file for each corner
-netlist     final Verilog netlist, scan chains included
-SPEF        parasitics of the routed block extracted by OpenRCX
-SDC         constraints/agg_func.sdc and constraints/agg_shift.sdc, with agg_common.sdc
+LEF         abstract with pins, M9 supply pins, and M7 obstructed except on reserved tracks
+Liberty     late and early timing models at SS, TT and FF, with the sign-off derates
+netlist     final Verilog netlist, scan chains included, with and without physical cells
+SPEF        parasitics of the routed block extracted by OpenRCX, slow and fast
+SDC         ``agg_func.sdc`` and ``agg_shift.sdc``, standalone, with resolved port delays
+scan        each chain's ports, clock, length and flop order
 ==========  =============================================================================
 
-Each timing view is written in its own session with exactly one corner loaded, so that no view
-mixes the delays or parasitics of two corners. The kit provides no layout for its fake SRAMs,
-so the GDS does not contain their contents. The SRAMs also have a typical view only, derated
-by 10% at the slow and fast corners, so every SRAM arc in the Liberty views is an estimate.
+Each timing model is written in its own session with exactly one corner loaded, so that no view
+mixes the delays or parasitics of two corners. The top reads each corner's late model for its
+maximum and the early model for its minimum analysis, since the earliest clock-to-output of an
+output can lie far below its latest. The kit provides no layout for its fake SRAMs, so the GDS
+does not contain their contents. The SRAMs also have a typical view only, derated by 10% at the
+slow and fast corners, so every SRAM arc in the Liberty views is an estimate.

@@ -144,3 +144,34 @@ reason = "the reset synchronizers are on no chain, so shift keeps their structur
 # M9 straps are added once the grid's strap positions are fixed.
 [power]
 mode = "func"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# make handoff-views writes the views to build/handoff from the final
+# database. The small text views are kept under handoff/ as well.
+[[rebuilt]]
+committed = "handoff/agg_top.lef"
+built     = "build/handoff/agg_top.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built     = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/agg_top_scan_chains.txt"
+built     = "build/handoff/agg_top_scan_chains.txt"
+
+# One arc of the SS model moved by 10 ps, which the readback must catch
+[[fault]]
+name    = "liberty_arc_altered"
+build   = "python3 tests/faults/liberty_arc_altered.py build/handoff/agg_top_ss.lib"
+command = "make handoff-check"
+says    = "input setup differs by more than 3.0 ps at s_axis_tdata[0]"
+needs   = ["build/handoff/agg_top.gds", "build/handoff/agg_top.v", "build/handoff/agg_top_physical.v",
+           "build/handoff/agg_top_slow.spef", "build/handoff/agg_top_fast.spef"]

@@ -79,6 +79,7 @@ Open items and misses are listed in `signoff/pending`, with their figures.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, plan, review table, integration notes |
 | `runs/` | run table, run records, layout pictures |
+| `handoff/` | text views for the NIC top (LEF, Liberty, SDC, scan chains), how they are made |
 
 ## Tools
 
@@ -99,4 +100,5 @@ scan check, and `signoff run --early` on the placed database. `.ci/run` calls
 it. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
 the project's own checks (`FLOW_VARIANT=NAME` judges another flow variant,
 with the report in `build/signoff/agg-NAME`); `make model` runs the Murphi
-models.
+models. `make handoff` builds the views for the NIC top from the final
+database into `build/handoff` and reads them back (handoff/README.rst).
