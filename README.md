@@ -79,6 +79,7 @@ Open items and misses are listed in `signoff/pending`, with their figures.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, plan, review table, integration notes, generated RC, stage margin and cell tables |
 | `runs/` | run table, run records, layout pictures |
+| `handoff/` | text views for the NIC top (LEF, Liberty, SDC, scan chains), how they are made |
 
 ## Tools
 
@@ -104,3 +105,5 @@ with the report in `build/signoff/agg-NAME`); `make model` runs the Murphi
 models. `make tables RUN=name COMMIT=sha` writes `doc/rc_table.rst`,
 `doc/stage_margins.rst` and `doc/cell_list.rst` from that run's build folder
 (`TABLES_BUILD`, default `build`). The committed tables are from run 008.
+`make handoff` builds the views for the NIC top from the final database into
+`build/handoff` and reads them back (handoff/README.rst).
