@@ -160,26 +160,39 @@ if {!$m7_obstructions} {
   reserve_m7_tracks
 }
 
+# The nets without wires are routed in a session of their own
+# (eco_route.tcl), which holds every other wire and writes the filled
+# database. Routed from this session, the whole die was swept for 40
+# changed cells and 352 nets that the ECO had not changed were moved
+# (run 008: 59 min at 8 threads, 25 GB).
+#
 # The router can stop with DRT-1231 on a pin of a net that the repair did
 # not touch (run 006: an SE pin beside a new hold buffer). The wires of
 # every net on that pin's cell are then removed and the route is run
 # again, up to three times; any other error stops the ECO.
-proc agg_eco_detailed_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-}
-
+set route_input $::env(AGG_ECO_RESULTS)/7_eco_unrouted.odb
+set route_log $::env(LOG_DIR)/7_eco_route.log
 set route_attempts 0
 set access_nets 0
 while {1} {
   incr route_attempts
-  set route_log ""
-  if {![catch {tee -variable route_log agg_eco_detailed_route} route_error]} {
+  write_db $route_input
+  set route_failed [catch {
+    exec env AGG_ECO_ROUTE_IN=$route_input AGG_ECO_ROUTE_OUT=$output_odb \
+      AGG_ECO_ROUTE_DRC=$::env(REPORTS_DIR)/7_eco_drc.rpt \
+      $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+      [file join [file dirname [info script]] eco_route.tcl] >& $route_log
+  } route_error]
+  set channel [open $route_log]
+  set route_text [read $channel]
+  close $channel
+  puts [join [regexp -all -inline -line {^(?:ECO route:|\[INFO DRT-0199\]|\[INFO DRT-0267\]|\[ERROR).*$} $route_text] "\n"]
+  if {!$route_failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $route_error] || ![llength $pins] || $route_attempts >= 3} {
-    error "ECO detailed route failed (attempt $route_attempts): $route_error"
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_text]
+  if {![string match *DRT-1231* $route_text] || ![llength $pins] || $route_attempts >= 3} {
+    error "ECO detailed route failed (attempt $route_attempts, $route_log): $route_error"
   }
   foreach {match pin_name} $pins {
     # The router prints the database's name, escapes included.
@@ -203,18 +216,18 @@ while {1} {
     puts "ECO route: $pin_name had no access point; the wires of its cell's nets are removed"
   }
 }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+file delete $route_input
 
 set slvt_percent [check_slvt_share]
 agg_report "%-24s %d" changed_cells $changed
-agg_report "%-24s %d" rerouted_nets [dict size $touched]
+if {![regexp {ECO route: (\d+) nets to route, (\d+) held} $route_text match rerouted held]} {
+  error "ECO detailed route: no net counts in $route_log"
+}
+agg_report "%-24s %d" rerouted_nets $rerouted
+agg_report "%-24s %d" held_nets $held
 agg_report "%-24s %d" route_attempts $route_attempts
 agg_report "%-24s %d" access_point_nets $access_nets
 agg_report "%-24s %.1f" slvt_percent $slvt_percent
 agg_report_close
 
-write_db $output_odb
 write_sdc -no_timestamp $output_sdc
