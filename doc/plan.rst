@@ -369,10 +369,14 @@ SRAM. With the chains stitched along the tree (section 5.3), run 006 took 1,563 
 same placement. The ECO first swaps cells on the paths that miss hold one threshold slower,
 which changes no wire (``flow/scripts/eco_vt_swap.tcl``); on run 005 it left one miss of
 2.2 ps, on a path from a scan port with no buffer.
-Misses left after the swap are repaired with buffers and sizing, and the changed nets are
-routed again. Should the router stop with DRT-1231 (a pin without an access point, as in run
-006's ECO on an SE pin that repair had not touched), the wires of every net on that pin's cell
-are removed and the route runs again, at most three times.
+Misses left after the swap are repaired with buffers and sizing, and only the nets left without
+wires are routed again, in a session of their own. There every other net is made special, with
+its wires held as fixed shapes, so that no other wire moves. On run 008's routed block this route
+took 2.8 minutes at 4 threads and the whole ECO step 5.4 minutes (9 GB at most), against 59
+minutes at 8 threads and 25 GB for run 008's own route of the whole block, which moved the wires
+of 352 nets that the ECO had not changed. Should the router stop with DRT-1231 (a pin without an
+access point, as in run 006's ECO on an SE pin that repair had not touched), the wires of every
+net on that pin's cell are removed and the route runs again, at most three times.
 
 7.3 Area and power
 ------------------
