@@ -23,7 +23,14 @@ foreach corner $::env(CORNERS) {
 agg_report_open 7_eco_agg.rpt
 agg_report_slack routed
 
-set violated 0
+# Slew and capacitance over the Liberty limits, every corner
+proc agg_eco_electrical {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set electrical_before [agg_eco_electrical]
+agg_report "%-24s %d" electrical_routed $electrical_before
+
+set violated [expr {$electrical_before > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
   if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
@@ -56,7 +63,7 @@ foreach corner $::env(CORNERS) {
 agg_report "%-24s %d" threshold_swaps $swapped
 agg_report_slack swapped
 
-set violated 0
+set violated [expr {[agg_eco_electrical] > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
   if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
@@ -97,12 +104,21 @@ foreach {layer adjustment} $::env(AGG_LAYER_ADJUSTMENT) {
 global_route -start_incremental
 
 # The stages before routing repair to the margins of config_back.mk (setup
-# +20 ps), which on a routed block would move many cells. The ECO repairs
+# +30 ps), which on a routed block would move many cells. The ECO repairs
 # only to 3 ps over zero, enough for the difference between this session's
 # parasitics and those of the rerouted nets.
 set ::env(SETUP_SLACK_MARGIN) 3
 set ::env(HOLD_SLACK_MARGIN) 3
+
+# Pins over the slew limit on the extracted block (run 008: six, up to
+# 329 ps against 320 ps) are long nets from weak drivers, SDFHx1 QN pins on
+# scan links over 100 um among them. Repair sizes or buffers them to 10%
+# inside the limit, as read on the extracted parasitics.
+if {[agg_eco_electrical]} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing_helper
+agg_report "%-24s %d" electrical_repaired [agg_eco_electrical]
 
 # Only new and resized cells may move, so every other cell is locked for
 # the legalizer and released after it.
