@@ -241,6 +241,12 @@ if {![regexp {ECO route: (\d+) nets to route, (\d+) held} $route_text match rero
 }
 agg_report "%-24s %d" rerouted_nets $rerouted
 agg_report "%-24s %d" held_nets $held
+set route_rounds [regexp -all -inline {ECO route: round (\d+), (\d+) checker markers} $route_text]
+if {![llength $route_rounds]} {
+  error "ECO detailed route: no check round in $route_log"
+}
+agg_report "%-24s %d" route_rounds [lindex $route_rounds end-1]
+agg_report "%-24s %d" route_markers_left [lindex $route_rounds end]
 agg_report "%-24s %d" route_attempts $route_attempts
 agg_report "%-24s %d" access_point_nets $access_nets
 agg_report "%-24s %.1f" slvt_percent $slvt_percent
