@@ -105,9 +105,12 @@ global_route -start_incremental
 
 # The stages before routing repair to the margins of config_back.mk (setup
 # +30 ps), which on a routed block would move many cells. The ECO repairs
-# only to 3 ps over zero, enough for the difference between this session's
-# parasitics and those of the rerouted nets.
-set ::env(SETUP_SLACK_MARGIN) 3
+# hold to 3 ps over zero, enough for the difference between this session's
+# parasitics and those of the rerouted nets, and setup to the routed
+# block's stage margin of 10 ps: run 009's slew buffers took the
+# replicator's select fan-out from +13 to below +3 ps, and a repair to
+# +3 ps left sign-off +3.0 ps.
+set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 3
 
 # Pins over the slew limit on the extracted block (run 008: six, up to
