@@ -96,7 +96,7 @@ ECO_RESULTS   = $(WORK_HOME)/results/asap7/agg/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
 ECO_INPUTS    = $(BACK_COMMON) $(FLOW_STAMPS)/final $(BACK_SCRIPTS)/eco.tcl $(BACK_SCRIPTS)/eco_vt_swap.tcl \
-                $(BACK_SCRIPTS)/eco_route.tcl \
+                $(BACK_SCRIPTS)/eco_route.tcl $(BACK_SCRIPTS)/eco_check.tcl $(BACK_SCRIPTS)/eco_nets.tcl \
                 $(BACK_SCRIPTS)/final_post.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 
 .PHONY: flow-eco do-flow-eco

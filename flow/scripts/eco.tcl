@@ -235,6 +235,41 @@ while {1} {
     puts "ECO route: $pin_name had no access point; the wires of its cell's nets are removed"
   }
 }
+
+# Each route is checked in a session of its own (eco_check.tcl). The nets
+# of a marker that touches a routed net lose their wires there and are
+# routed again, for up to three checks.
+set routed_nets $::env(AGG_ECO_RESULTS)/7_eco_routed_nets.txt
+set check_log $::env(LOG_DIR)/7_eco_check.log
+file delete $routed_nets
+set check_rounds 0
+while {1} {
+  incr check_rounds
+  set channel [open $output_odb.nets]
+  set names [read $channel]
+  close $channel
+  set channel [open $routed_nets a]
+  puts -nonewline $channel $names
+  close $channel
+  exec env AGG_ECO_CHECK_IN=$output_odb AGG_ECO_CHECK_NETS=$routed_nets \
+    AGG_ECO_CHECK_DRC=$::env(REPORTS_DIR)/7_eco_check_$check_rounds AGG_ECO_CHECK_OUT=$route_input \
+    $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_check.tcl] >& $check_log
+  set channel [open $check_log]
+  set check_text [read $channel]
+  close $channel
+  puts [join [regexp -all -inline -line {^ECO check:.*$} $check_text] "\n"]
+  if {![regexp {ECO check: (\d+) markers on rerouted nets} $check_text match markers_left]} {
+    error "ECO check: no marker count in $check_log"
+  }
+  if {!$markers_left || $check_rounds >= 3} {
+    break
+  }
+  exec env AGG_ECO_ROUTE_IN=$route_input AGG_ECO_ROUTE_OUT=$output_odb \
+    AGG_ECO_ROUTE_DRC=$::env(REPORTS_DIR)/7_eco_drc.rpt \
+    $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_route.tcl] >& $route_log.$check_rounds
+}
 file delete $route_input
 
 set slvt_percent [check_slvt_share]
@@ -244,12 +279,8 @@ if {![regexp {ECO route: (\d+) nets to route, (\d+) held} $route_text match rero
 }
 agg_report "%-24s %d" rerouted_nets $rerouted
 agg_report "%-24s %d" held_nets $held
-set route_rounds [regexp -all -inline {ECO route: round (\d+), (\d+) checker markers} $route_text]
-if {![llength $route_rounds]} {
-  error "ECO detailed route: no check round in $route_log"
-}
-agg_report "%-24s %d" route_rounds [lindex $route_rounds end-1]
-agg_report "%-24s %d" route_markers_left [lindex $route_rounds end]
+agg_report "%-24s %d" route_checks $check_rounds
+agg_report "%-24s %d" route_markers_left $markers_left
 agg_report "%-24s %d" route_attempts $route_attempts
 agg_report "%-24s %d" access_point_nets $access_nets
 agg_report "%-24s %.1f" slvt_percent $slvt_percent
