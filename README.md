@@ -19,49 +19,48 @@ The RTL is frozen at commit 65a84e5. The outline is fixed: die 154.008 x
 228.690 um (35,220 um2), core 149.688 x 224.370 um (1.50:1), 54.0% starting
 utilisation (doc/plan.rst, section 6.4).
 
-The block is **not signed off**. Run 008 is one `make signoff` at 8
-threads from a clean checkout of commit c898d51 with an empty build
-folder: it reached a routed block, an ECO on it and a GDS, and a whole
-`signoff run` in both modes gave **SIGNOFF FAIL** with 19 checks passed.
-Timing passed at sign-off (setup +9.2 ps at SS, hold +1.1 ps at FF), as
-did clock slew, DRC, LVS and routing. The layout's netlist fails
-`equiv`, `rtl`, `structure` and `gatesim`, and so `power` and `ir` could
-not run: the scan restitch moved the `scan_out[0]` port off a net that
-also fed the tracker's operand multiplexer, and that net kept the port's
-name, which the written netlist joins to the port. Commit b27e135 renames
-such nets; the clock-tree database of the same placement with it passes
-`equiv`, `rtl`, `structure` and `gatesim`, but no routed layout with the
-fix exists yet. Port skew (58.4 ps against 50 ps on two registers), pin
-slew (329 ps against 320 ps on six pins), the stage margins and the run
-record are also open. The flow at HEAD (commits 27d6463, 7ed3feb, b27e135)
-has been run to global route on run 008's placement only.
+The block is **not signed off**. The figures below are from run 009
+(runs/009_routed_rename.rst): one `make signoff` at 8 threads from a clean
+checkout of commit 1f95078 to the routed block, with its ECO run by the
+scripts of commit 8918868 on that block. Its layout passes `equiv`, `rtl`,
+`structure` and `gatesim` (run 008's port-named net is gone), `slack`,
+`electrical`, `routing`, `drc` and `lvs`. It misses static IR drop
+(2.504% on VDD against 2.5%) and port skew (52.6 ps against 50 ps, on the
+last flop of a scan chain). Both have fixes in the flow at HEAD that run
+009 does not carry: the M8 straps at a 7.2 um pitch (commit 9f02747,
+1.16% and 1.19% estimated on run 005's layout) and chain ends taken from
+flops clocked near the port registers' mean (commits 7ac0e3c, c7180a3).
+Run 010, the flow at HEAD from a clean checkout, is the run that carries
+them. The stage margin table (flow/stage_margins.tsv) is missed at
+placement, the tree and global route, the hand-off views are not yet
+committed, and the run record is not yet rewritten.
 
 The table gives each target of the specification against the figure
 measured, with the run and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 008 |
-| Testbench | every run passes | 12 of 12 | sign-off `bench`, run 008 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 008 |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 008 |
-| Function of the layout | equal to the RTL | fails on one register (a miss); passes on the clock-tree database of b27e135 | run 008, c898d51; variant n10 |
-| Cell count | about 50,000 | 39,529 at synthesis, 55,260 placed and routed | run 008, c898d51 |
-| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +9.2 ps | run 008 after its ECO |
-| Hold, every corner | >= 0 at sign-off | +1.1 ps at FF | run 008 after its ECO |
-| Hold buffers | 3,500 budgeted | 2,689 (2,623 after the tree, 66 at global route) and 4 in the ECO | run 008 |
-| Clock slew | 60 ps at TT | 57.5 ps | run 008 |
-| Port skew | 50 ps | 58.4 ps on 2 of 309 port registers (a miss) | run 008 |
-| Pin slew | 320 ps | 329.3 ps on 6 pins (a miss) | run 008 |
-| Static IR drop | 2.5% on VDD and VSS | not measured in run 008 (the workload fails on its netlist); 2.498% in run 005 | run 005 |
-| Power | measured by sign-off | not measured in run 008; 75.2 mW in run 005 | run 005 |
-| DRC, LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 008 |
-| Stage margins | flow/stage_margins.tsv | clock tree +23.4 ps against +30 ps, detailed route -0.5 ps against +10 ps (a miss); +30.7 ps at the tree with the margin of 27d6463 | run 008; variant m30 |
-| SLVT share | at most 32% of instances | 4.7% | run 008 |
-| Starting utilisation | 54% | 54.0% (60.8% routed) | runs 003, 008 |
+| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 009 |
+| Testbench | every run passes | 16 of 16 items | sign-off `bench`, run 009 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 009 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 009 |
+| Function of the layout | equal to the RTL | equal (`equiv`, `rtl`, `structure`, 24 of 24 `gatesim` runs) | run 009, 1f95078 with the ECO of 8918868 |
+| Cell count | about 50,000 | 39,529 at synthesis, 55,906 placed and routed | run 009 |
+| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +3.1 ps | run 009 after its ECO |
+| Hold, every corner | >= 0 at sign-off | +3.0 ps at FF | run 009 after its ECO |
+| Hold buffers | 3,500 budgeted | 2,981 (2,828 after the tree, 153 at global route), 4 at SRAM inputs; 70 in the ECO | run 009 |
+| Clock slew | 60 ps at TT | 54.6 ps | run 009 |
+| Port skew | 50 ps | 52.6 ps on 1 of 309 port registers (a miss) | run 009 |
+| Pin slew | 320 ps | within 320 ps after the ECO's slew repair (12 pins up to 336 ps before it) | run 009 |
+| Static IR drop | 2.5% on VDD and VSS | 2.504% on VDD (a miss), 2.459% on VSS; the grid of 9f02747 is estimated at 1.16% and 1.19% | run 009 |
+| Power | measured by sign-off | 73.9 mW on the workload | run 009 |
+| DRC, LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 009 |
+| Stage margins | flow/stage_margins.tsv | placement +66.1 ps against +88, tree +31.5 against +34, global route +30.3 against +31 (misses); detailed route +13.0 against +10 | run 009 |
+| SLVT share | at most 32% of instances | 4.7% | run 009 |
+| Starting utilisation | 54% | 54.0% | run 003 |
 | Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
 | RC correlation | within 10% median, M2 to M7 | within 10% on every layer | run 008 |
-| WNS at global route against sign-off | within 30 ps | +20.4 ps against +9.2 ps | run 008 |
+| WNS at global route against sign-off | within 30 ps | +30.3 ps against +3.1 ps | run 009 |
 
 Open items and misses are listed in `signoff/pending`, with their figures.
 
