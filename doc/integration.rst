@@ -49,6 +49,25 @@ hold uncertainty on both clocks, which must cover the jitter of the top's clocks
 block's pins. The block has no generated clocks. It crosses the tick level from ``tmo_clk`` to
 ``clk`` itself, so the top needs no synchronizer.
 
+The clock insertion delay from the ``clk`` pin to the block's registers is given below, from
+the final report of run 009 (OpenRCX parasitics, before its ECO). Port budgets count from the
+mean arrival, so the top's clock at the ``clk`` pin must be balanced against its own registers
+that talk to the block as if the block's registers were clocked at that mean: the late
+Liberty view carries this latency in its arcs.
+
+=========  ======  ===========  ==========  ===========  =========
+Clock      Corner  Minimum      Mean        Maximum      Spread
+=========  ======  ===========  ==========  ===========  =========
+clk        SS      405.3 ps     455.9 ps    525.2 ps     119.9 ps
+clk        FF      239.2 ps     273.7 ps    315.9 ps     76.7 ps
+tmo_clk    SS      57.0 ps      57.2 ps     57.4 ps      0.4 ps
+tmo_clk    FF      32.7 ps      32.9 ps     33.2 ps      0.5 ps
+=========  ======  ===========  ==========  ===========  =========
+
+At sign-off the registers on port paths lie within 50 ps of that mean at each corner, except
+one scan chain end in run 009 (52.6 ps at SS), which the chain-end choice of the later flow
+removes.
+
 4. Resets
 =========
 
@@ -91,12 +110,47 @@ centrelines at x = X + 0.144 + 0.192m um. X must be a multiple of the M7 pitch (
 the block's tracks to coincide with the top's. In MY or R180 the block is mirrored in x, and
 the reserved centrelines lie at x = X + D - 0.144 - 0.192m um, where D is the die width.
 
-6.2 Power
+6.2 Pins
+--------
+
+Every signal pin is on the die edge, in the places below (run 009's layout, the same for every
+run since the floorplan was fixed). Positions are the pin centres in um from the die origin,
+along the edge.
+
+======  ===============================================  ======  =================  =====
+Edge    Ports                                            Pins    Position (um)      Layer
+======  ===============================================  ======  =================  =====
+west    ``s_axis_tdata``, ``tvalid``, ``tlast``,         131     88.7 to 140.0      M4
+        ``tready``
+east    ``m_axis_tdata``, ``tdest``, ``tuser``,          140     88.2 to 110.6      M4
+        ``tvalid``, ``tlast``, ``tready``
+south   ``clk``, ``tmo_clk``, ``rst_n``, ``tmo_rst_n``,  37      59.4 to 62.9       M5
+        ``scan_en``, ``scan_in``, ``scan_out``
+======  ===============================================  ======  =================  =====
+
+6.3 Power
 ---------
 
-The block's supply pins are its M9 straps, VDD and VSS, to which the top's grid connects. The
-block holds its own static IR drop within 2.5% of the supply at SS (15.75 mV at 0.63 V) on
-each rail, measured from its M9 pins. In the NIC the top's drop to those pins adds to the
+The block's supply pins are its M9 straps, VDD and VSS, to which the top's grid connects over
+their whole length. The grid is given below; the M8 pitch changed from 21.6 to 7.2 um after
+run 009 (commit 9f02747).
+
+=====  ===========  =========  =========  ============================================
+Layer  Direction    Width      Pitch      Notes
+=====  ===========  =========  =========  ============================================
+M9     vertical     1.6 um     21.6 um    supply pins, VDD and VSS alternate, offset 2.0 um
+M8     horizontal   1.6 um     7.2 um     VDD and VSS alternate, 2.0 um apart
+M7     vertical     0.032 um   5.376 um   one minimum wire on a free track (section 6.1)
+M6     horizontal   0.288 um   5.4 um
+M5     vertical     0.12 um    5.4 um     also across the SRAMs' M4 supply bars
+M1/M2  rails        0.018 um   0.54 um    follow the rows
+=====  ===========  =========  =========  ============================================
+
+The block holds its own static IR drop within 2.5% of the supply at SS (15.75 mV at 0.63 V) on
+each rail, measured from its M9 pins. On the workload, sign-off measured 73.9 mW and a drop of
+2.504% on VDD and 2.459% on VSS for run 009, whose grid had M8 at 21.6 um, over the limit
+on VDD; with M8 at 7.2 um the drop on run 005's layout is estimated at 1.16% and 1.19%
+(doc/plan.rst, section 6.3). In the NIC the top's drop to those pins adds to the
 block's own, so the chip's limit has to be divided between the levels. If the chip's limit is
 also 2.5%, the block's share must be reduced before the top grid is planned. The macros draw
 27 mW at full rate, an estimate from the locked per-macro figures.
@@ -126,3 +180,13 @@ maximum and the early model for its minimum analysis, since the earliest clock-t
 output can lie far below its latest. The kit provides no layout for its fake SRAMs, so the GDS
 does not contain their contents. The SRAMs also have a typical view only, derated by 10% at the
 slow and fast corners, so every SRAM arc in the Liberty views is an estimate.
+
+8. Not checked
+==============
+
+The following were not checked for the block and are left to the top: dynamic IR drop and
+supply noise; electromigration against current limits (the kit states none); signal
+integrity and crosstalk; timing with the top's own clock jitter beyond the 30 ps and 8 ps of
+uncertainty; the SRAMs' internal timing and power beyond their typical-only Liberty views;
+and LVS against a transistor-level netlist: sign-off's LVS traces the metal to the cells' pins,
+and the flow's own LVS does not run as installed.
