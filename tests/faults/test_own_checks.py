@@ -81,14 +81,25 @@ def slack_report(path, stage, slow_ps):
                     f"{stage:<14s} fast     {slow_ps + 150:12.1f}          0.0          5.0\n")
 
 
+def stage_margins():
+    """Figure of each stage in the project's margin table."""
+    margins = {}
+    for line in (ROOT / "flow/stage_margins.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) == 3 and not line.startswith(("#", "stage\t")):
+            margins[fields[0]] = float(fields[1])
+    return margins
+
+
 def stage_reports(work):
-    """Stage reports and the placement metric, each stage above its margin."""
+    """Stage reports and the placement metric, each stage 5 ps above its margin."""
+    margins = stage_margins()
     reports, logs = work / "reports", work / "logs"
-    slack_report(reports / "4_cts_agg.rpt", "cts", 31.0)
-    slack_report(reports / "5_1_grt_agg.rpt", "grt", 20.4)
-    slack_report(reports / "6_final_agg.rpt", "final", 12.0)
+    slack_report(reports / "4_cts_agg.rpt", "cts", margins["clock_tree"] + 5)
+    slack_report(reports / "5_1_grt_agg.rpt", "grt", margins["global_route"] + 5)
+    slack_report(reports / "6_final_agg.rpt", "final", margins["detailed_route"] + 5)
     logs.mkdir(parents=True, exist_ok=True)
-    (logs / "3_5_place_dp.json").write_text(json.dumps({"detailedplace__timing__setup__ws": 66.07}))
+    (logs / "3_5_place_dp.json").write_text(json.dumps({"detailedplace__timing__setup__ws": margins["placement"] + 5}))
     return reports, logs
 
 
@@ -251,7 +262,7 @@ def test_stage_margins_missing_input(tmp_path):
 
     # a metric left undefined, and a table without its slow corner row
     (logs / "3_5_place_dp.json").write_text(json.dumps({"detailedplace__timing__setup__ws": "N/A"}))
-    slack_report(reports / "4_cts_agg.rpt", "cts", 31.0)
+    slack_report(reports / "4_cts_agg.rpt", "cts", stage_margins()["clock_tree"] + 5)
     text = (reports / "4_cts_agg.rpt").read_text()
     (reports / "4_cts_agg.rpt").write_text(re.sub(r"^cts\s+slow .*\n", "", text, flags=re.M))
     _, output = fails("stage_margins", check, "placement unread, clock_tree unread, detailed_route unread")
