@@ -368,12 +368,32 @@ through the reset gate alone. An egress output has 0.5 ns after its output delay
 it is driven straight from the egress output registers, and ``m_axis_tready`` feeds only the
 egress output stage.
 
-Timing repair after the clock tree aims at 30 ps of setup slack (``SETUP_SLACK_MARGIN``), the
-clock tree's figure in the stage margin table. From
+Timing repair after the clock tree aims at 30 ps of setup slack (``SETUP_SLACK_MARGIN``). From
 global route to the routed block run 005 lost 1.3 ps and run 006 lost 7.7 ps on the path from the
 tracker's beat register through the BF16 rounding to the row buffer's stage register (about
-0.9 ns of logic and wire), which then missed sign-off by 0.7 and 6.4 ps. The ECO on the routed
-block repairs to 3 ps only, so that it moves few cells.
+0.9 ns of logic and wire), which then missed sign-off by 0.7 and 6.4 ps. Runs 008 and 009 lost
+20.9 and 17.3 ps, on the replicator's select fan-out into the egress select registers (depth 9
+to 10, 16 to 20% of the delay in wire, nets of 30 to 60 loads behind BUFx5 and BUFx2). The ECO
+on the routed block repairs setup to 10 ps, the routed block's stage figure, and hold to 3 ps,
+so that it moves few cells.
+
+The stage margin table (``flow/stage_margins.tsv``) gives the least setup slack of each stage
+at SS. Each figure less the worst loss to the next stage measured in runs 004 to 009 still
+meets the next stage's figure, as the table below shows.
+
+===============  ======  =============================================  ============
+Stage            Figure  Worst loss to the next stage                   Next figure
+===============  ======  =============================================  ============
+placement        +88     53 ps (run 004; 43 in run 008, 35 in run 009)  +34
+clock tree       +34     3.0 ps (run 008)                               +31
+global route     +31     20.9 ps (run 008; 17.3 in run 009)             +10
+detailed route   +10     sign-off's reading of the same database        0
+===============  ======  =============================================  ============
+
+Run 009 met the detailed-route figure (+13.0 ps) and missed the others (+66.1, +31.5 and
++30.3 ps). The tree's repair aims at 30 ps and the placement has no setup repair of its own,
+so meeting the table takes a repair to about 35 ps after the tree and a setup repair at
+placement; neither has been run.
 
 7.2 Hold
 --------
@@ -403,7 +423,16 @@ took 2.8 minutes at 4 threads and the whole ECO step 5.4 minutes (9 GB at most),
 minutes at 8 threads and 25 GB for run 008's own route of the whole block, which moved the wires
 of 352 nets that the ECO had not changed. Should the router stop with DRT-1231 (a pin without an
 access point, as in run 006's ECO on an SE pin that repair had not touched), the wires of every
-net on that pin's cell are removed and the route runs again, at most three times.
+net on that pin's cell are removed and the route runs again, at most three times. The route
+session's own check reads the held wires as fixed shapes and missed two corner spacing errors
+of run 009's ECO against them, so each route is checked again by the router's check in a
+session of its own (``flow/scripts/eco_check.tcl``), on boxes around the routed nets. The nets
+of any marker that touches a routed net lose their wires and are routed again, for up to three
+checks; on run 009 the second check found none. Before any timing repair, the ECO repairs slew
+and capacitance on the extracted block to 10% inside the Liberty limits: run 009's routed
+block had 12 pins up to 336 ps against 320 ps at SS, all on one net of 34 loads over 76 um
+behind a BUFx5 (and 28 pins at FF); the ECO's repair put three buffers on three nets, and
+sign-off then found no pin over its limit.
 
 7.3 Area and power
 ------------------
