@@ -24,6 +24,13 @@ the pin of a port reached straight from another port for a cell pin
 (``invalid command name "NULL"``). Commit 89ce9eb skips such pins. That
 attempt was then stopped for this run.
 
+.. image:: 010_routed.png
+   :width: 60%
+
+The picture is the routing view of the ECO database's final report
+(``final_routing.webp.png`` in ``reports/asap7/agg/base_eco``, scaled to
+half size).
+
 1. Flow changes since run 009
 =============================
 
