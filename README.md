@@ -24,7 +24,9 @@ The block is **not signed off**. The figures below are from run 010
 checkout, synthesis to placement at commit d6e2de0 and the tree to the
 final report at 1daa14e (the commits differ only in the tree's scripts),
 then the ECO, the hand-off views, sign-off and the own checks at
-8695091. `signoff run` gave **SIGNOFF FAIL** with 24 checks passed. The
+8695091. `signoff run` gave **SIGNOFF FAIL** with 24 checks passed, and,
+with the views committed and the record written (`--record`), **SIGNOFF
+OPEN** with 27 passed and slack, clocks and electrical open. The
 layout's function holds (`equiv`, `rtl`, `structure`, `gatesim`), and
 static IR drop (1.16%), port skew (28.5 ps), setup (+11.2 ps at SS),
 routing, DRC, LVS and power pass. Open: hold at FF (-0.6 ps on one
@@ -32,8 +34,9 @@ ingress port path), pin slew behind one repeater that the ECO's slew
 repair inserted without wire parasitics (up to 549 ps against 320 ps),
 clock slew at TT on four pins (62.9 ps against 60 ps), and the stage
 margin table at placement, tree and global route. The hand-off views of
-run 010 are committed in `handoff/` and the record in `runs/signoff.csv`
-is run 010's.
+run 010 are committed in `handoff/`, the record in `runs/signoff.csv` is
+run 010's, and release 1.0 (doc/release.rst) hands them over with these
+items open.
 
 The table gives each target of the specification against the figure
 measured, with the run and commit that produced it.
