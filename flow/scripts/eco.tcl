@@ -75,7 +75,187 @@ if {[file exists $previous_nets]} {
   agg_report "%-24s %s" carried_nets [join $carried_nets " "]
 }
 
-set violated [expr {$electrical_before > 0 || [llength $carried_nets] > 0}]
+# ------------------------------------------------------------------
+# Port registers' clock arrival
+# ------------------------------------------------------------------
+
+# Sign-off holds every register on a path to or from a port within 50 ps
+# of the mean clock arrival of all the clock's registers, at each corner.
+# In run 012 the reset synchronizer's two flops (u_reset_core), on the
+# south edge beside the rst_n port, read 50.5 and 51.8 ps after the mean
+# at SS on the routed block (sign-off: 52.1 ps). Their leaf buffer drove
+# 25 registers, and its branch buffer twelve leaves and 48 fF, so the
+# leaf's input slew was 92.6 ps and the leaf itself took 46 ps; every
+# leaf net within 30 um read as late (+49 ps at best), and the nearest
+# within 50 ps of the mean was 54 um away.
+#
+# A port register whose slow-corner arrival lies more than
+# AGG_ECO_PORT_SKEW_PS after the mean therefore gets a leaf of its own:
+# a copy of its leaf buffer, driven from the leaf buffer's own input net
+# and placed beside the register, drives the far port registers of that
+# leaf and nothing else, so the leaf's load is left behind. Only a leaf
+# reached from the clock port through buffers alone is copied, so no
+# clock gate and no inversion is added or removed. The wires of the
+# three nets are removed and routed again, and the repair below takes up
+# the hold and setup that the earlier clock shifts. A register already
+# on such a copy, or early rather than late, is reported and left.
+set port_skew_ps [expr {[info exists ::env(AGG_ECO_PORT_SKEW_PS)] ? $::env(AGG_ECO_PORT_SKEW_PS) : 40.0}]
+
+# 1 when every driver from this net up to the clock port is a buffer
+proc agg_eco_buffered_clock_net {net port_name} {
+  for {set level 0} {$level < 64} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Registers on a path to or from a port, scan_in and scan_out included
+# (a chain's end flops count at sign-off), scan_en left out (it reaches
+# every flop). Sign-off counted 307 in run 012.
+proc agg_eco_port_registers {clock} {
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_name $port] ne "scan_en"} {
+      lappend ports $port
+    }
+  }
+  set clock_pins [dict create]
+  foreach pin [agg_register_clock_pins $clock] {
+    dict set clock_pins [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+  }
+  set names [dict create]
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] \
+                      [get_fanin -to $ports -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[dict exists $clock_pins $name]} {
+      dict set names $name [dict get $clock_pins $name]
+    }
+  }
+  return $names
+}
+
+set port_corner [lindex $::env(CORNERS) 0]
+set port_moves {}
+set port_clock_nets {}
+set port_registers [agg_eco_port_registers clk]
+set port_arrivals [dict create]
+dict for {name pin} $port_registers {
+  set time [agg_clock_arrival $pin $port_corner]
+  if {$time eq ""} {
+    error "ECO: no clock arrival at $name at $port_corner"
+  }
+  dict set port_arrivals $name $time
+}
+if {![dict size $port_arrivals]} {
+  error "ECO: no port register on clk"
+}
+# The mean is that of every register on the clock, macros left out: the
+# SDC's port delays count from it (at_mean_arrival), and sign-off
+# measures the port registers against it.
+lassign [agg_arrival_spread [agg_register_clock_pins clk] $port_corner] least port_mean greatest
+if {$port_mean eq ""} {
+  error "ECO: no clock arrival at the registers of clk at $port_corner"
+}
+set far {}
+set worst_name ""
+set worst_offset 0.0
+dict for {name time} $port_arrivals {
+  if {abs($time - $port_mean) > $port_skew_ps} {
+    lappend far $name
+  }
+  if {$worst_name eq "" || abs($time - $port_mean) > abs($worst_offset)} {
+    set worst_name $name
+    set worst_offset [expr {$time - $port_mean}]
+  }
+}
+agg_report "%-24s %+.1f ps, %s" port_register_worst $worst_offset $worst_name
+# Far registers grouped by their leaf net
+set far_leaves [dict create]
+foreach name $far {
+  set inst [$block findInst $name]
+  set offset [expr {[dict get $port_arrivals $name] - $port_mean}]
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$offset < 0} {
+    agg_report "  port register %s: %+.1f ps from the mean, early, left" $name $offset
+  } elseif {$driver eq "NULL" || [string match port_clock_leaf* [[$driver getInst] getName]]} {
+    agg_report "  port register %s: %+.1f ps from the mean, already on a leaf of its own, left" $name $offset
+  } elseif {![agg_eco_buffered_clock_net $net clk]} {
+    agg_report "  port register %s: %+.1f ps from the mean, on a gated or inverted net, left" $name $offset
+  } else {
+    dict lappend far_leaves [$net getName] $inst
+  }
+}
+set port_leaf 0
+while {[$block findInst port_clock_leaf_$port_leaf] ne "NULL"} {
+  incr port_leaf
+}
+dict for {net_name insts} $far_leaves {
+  set leaf_net [$block findNet $net_name]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  set branch_net [[$leaf findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$leaf getMaster] port_clock_leaf_$port_leaf]
+  set copy_net [odb::dbNet_create $block port_clock_leaf_net_$port_leaf]
+  $copy_net setSigType CLOCK
+  incr port_leaf
+  [$copy findITerm A] connect $branch_net
+  [$copy findITerm Y] connect $copy_net
+  # Beside the registers (their mean location); the legalizer below
+  # places it on a free site, as it does every new cell.
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  $copy setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+  $copy setPlacementStatus PLACED
+  set moved {}
+  foreach inst $insts {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $copy_net
+    lappend moved [$inst getName]
+  }
+  foreach net [list $leaf_net $branch_net $copy_net] {
+    if {[lsearch -exact $port_clock_nets [$net getName]] < 0} {
+      lappend port_clock_nets [$net getName]
+    }
+  }
+  lappend port_moves [format "%s (%s, from %s on %s): %s" [$copy getName] [[$copy getMaster] getName] \
+    [$leaf getName] [$branch_net getName] [join $moved " "]]
+}
+# The moved pins have no parasitics until routed; the repair below reads
+# the rest of the block on sign-off's extraction.
+agg_report "%-24s %d of %d over %.0f ps (mean %.1f ps at %s)" port_registers_far [llength $far] \
+  [dict size $port_arrivals] $port_skew_ps $port_mean $port_corner
+agg_report "%-24s %d" port_clock_leaves [llength $port_moves]
+foreach move $port_moves {
+  agg_report "  %s" $move
+}
+
+set violated [expr {$electrical_before > 0 || [llength $carried_nets] > 0 || [llength $port_moves] > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
   if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
@@ -108,7 +288,7 @@ foreach corner $::env(CORNERS) {
 agg_report "%-24s %d" threshold_swaps $swapped
 agg_report_slack swapped
 
-set violated [expr {[agg_eco_electrical] > 0 || [llength $carried_nets] > 0}]
+set violated [expr {[agg_eco_electrical] > 0 || [llength $carried_nets] > 0 || [llength $port_moves] > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
   if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
@@ -137,7 +317,9 @@ if {!$violated || !$eco_route} {
 
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![string match port_clock_leaf_* [$inst getName]] || [lsearch -glob $port_moves "[$inst getName] *"] < 0} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 }
 
 remove_fillers
@@ -278,6 +460,10 @@ foreach name $carried_nets {
   if {![$net isSpecial]} {
     dict set touched $name $net
   }
+}
+# Both clock nets of a moved port register
+foreach name $port_clock_nets {
+  dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
   set wire [$net getWire]
