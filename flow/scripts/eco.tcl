@@ -206,56 +206,11 @@ foreach name $far {
     dict lappend far_leaves [$net getName] $inst
   }
 }
-set port_leaf 0
-while {[$block findInst port_clock_leaf_$port_leaf] ne "NULL"} {
-  incr port_leaf
-}
-dict for {net_name insts} $far_leaves {
-  set leaf_net [$block findNet $net_name]
-  set leaf [[$leaf_net getFirstOutput] getInst]
-  set branch_net [[$leaf findITerm A] getNet]
-  set copy [odb::dbInst_create $block [$leaf getMaster] port_clock_leaf_$port_leaf]
-  set copy_net [odb::dbNet_create $block port_clock_leaf_net_$port_leaf]
-  $copy_net setSigType CLOCK
-  incr port_leaf
-  [$copy findITerm A] connect $branch_net
-  [$copy findITerm Y] connect $copy_net
-  # Beside the registers (their mean location); the legalizer below
-  # places it on a free site, as it does every new cell.
-  set sx 0
-  set sy 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    incr sx $x
-    incr sy $y
-  }
-  $copy setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
-  $copy setPlacementStatus PLACED
-  set moved {}
-  foreach inst $insts {
-    set iterm [$inst findITerm CLK]
-    $iterm disconnect
-    $iterm connect $copy_net
-    lappend moved [$inst getName]
-  }
-  foreach net [list $leaf_net $branch_net $copy_net] {
-    if {[lsearch -exact $port_clock_nets [$net getName]] < 0} {
-      lappend port_clock_nets [$net getName]
-    }
-  }
-  lappend port_moves [format "%s (%s, from %s on %s): %s" [$copy getName] [[$copy getMaster] getName] \
-    [$leaf getName] [$branch_net getName] [join $moved " "]]
-}
-# The moved pins have no parasitics until routed; the repair below reads
-# the rest of the block on sign-off's extraction.
 agg_report "%-24s %d of %d over %.0f ps (mean %.1f ps at %s)" port_registers_far [llength $far] \
   [dict size $port_arrivals] $port_skew_ps $port_mean $port_corner
-agg_report "%-24s %d" port_clock_leaves [llength $port_moves]
-foreach move $port_moves {
-  agg_report "  %s" $move
-}
+agg_report "%-24s %d" port_leaves_planned [dict size $far_leaves]
 
-set violated [expr {$electrical_before > 0 || [llength $carried_nets] > 0 || [llength $port_moves] > 0}]
+set violated [expr {$electrical_before > 0 || [llength $carried_nets] > 0 || [dict size $far_leaves] > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
   if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
@@ -288,7 +243,7 @@ foreach corner $::env(CORNERS) {
 agg_report "%-24s %d" threshold_swaps $swapped
 agg_report_slack swapped
 
-set violated [expr {[agg_eco_electrical] > 0 || [llength $carried_nets] > 0 || [llength $port_moves] > 0}]
+set violated [expr {[agg_eco_electrical] > 0 || [llength $carried_nets] > 0 || [dict size $far_leaves] > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
   if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
@@ -317,9 +272,7 @@ if {!$violated || !$eco_route} {
 
 set before {}
 foreach inst [$block getInsts] {
-  if {![string match port_clock_leaf_* [$inst getName]] || [lsearch -glob $port_moves "[$inst getName] *"] < 0} {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 remove_fillers
@@ -416,6 +369,57 @@ if {[agg_eco_electrical]} {
 }
 repair_timing_helper
 agg_report "%-24s %d" electrical_repaired [agg_eco_electrical]
+
+# Leaves of their own for the late port registers found above, made
+# after the repair: their new pins carry no parasitics until routed, and
+# a repair that read them would time the whole branch net on wire load
+# models (on run 012 it put 163 hold buffers where the extraction asked
+# for 13). The next round reads the routed leaves and repairs what they
+# shift.
+set port_leaf 0
+while {[$block findInst port_clock_leaf_$port_leaf] ne "NULL"} {
+  incr port_leaf
+}
+dict for {net_name insts} $far_leaves {
+  set leaf_net [$block findNet $net_name]
+  set leaf [[$leaf_net getFirstOutput] getInst]
+  set branch_net [[$leaf findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$leaf getMaster] port_clock_leaf_$port_leaf]
+  set copy_net [odb::dbNet_create $block port_clock_leaf_net_$port_leaf]
+  $copy_net setSigType CLOCK
+  incr port_leaf
+  [$copy findITerm A] connect $branch_net
+  [$copy findITerm Y] connect $copy_net
+  # Beside the registers (their mean location); the legalizer below
+  # places it on a free site, as it does every new cell.
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  $copy setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+  $copy setPlacementStatus PLACED
+  set moved {}
+  foreach inst $insts {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $copy_net
+    lappend moved [$inst getName]
+  }
+  foreach net [list $leaf_net $branch_net $copy_net] {
+    if {[lsearch -exact $port_clock_nets [$net getName]] < 0} {
+      lappend port_clock_nets [$net getName]
+    }
+  }
+  lappend port_moves [format "%s (%s, from %s on %s): %s" [$copy getName] [[$copy getMaster] getName] \
+    [$leaf getName] [$branch_net getName] [join $moved " "]]
+}
+agg_report "%-24s %d" port_clock_leaves [llength $port_moves]
+foreach move $port_moves {
+  agg_report "  %s" $move
+}
 
 # Only new and resized cells may move, so every other cell is locked for
 # the legalizer and released after it.
