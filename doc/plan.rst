@@ -396,16 +396,20 @@ so that it moves few cells. It reads sign-off's own extraction of the block it r
 chooses the port reference register again on the routed parasitics (section 7.2).
 
 The stage margin table (``flow/stage_margins.tsv``) gives the least setup slack of each stage
-at SS. Each figure less the worst loss to the next stage measured in runs 004 to 011 still
+at SS. Each figure less the worst loss to the next stage measured in runs 004 to 012 still
 meets the next stage's figure, as the table below shows. The placement figure went from +88 to
-+89 ps with run 011, whose tree ended 54.1 ps under its placement.
++89 ps with run 011, whose tree ended 54.1 ps under its placement. Run 012 lost 3.9 ps from the
+tree to global route, more than the 3 ps that the tree's figure of +34 held, so the tree's
+figure went to +35 ps and the placement's to +90 ps (90 less 54.1 leaves 35.9); run 012 met
+both (+92.4 and +43.1 ps), as did run 011 (+93.9 and +39.8 ps).
 
 ===============  ======  ==============================================  ============
 Stage            Figure  Worst loss to the next stage                    Next figure
 ===============  ======  ==============================================  ============
-placement        +89     54.1 ps (run 011; 53 in run 004, 43 in 008)     +34
-clock tree       +34     3.0 ps (run 008; 1.7 in run 011)                +31
-global route     +31     20.9 ps (run 008; 17.3 in 009, 6.1 in 011)      +10
+placement        +90     54.1 ps (run 011; 53 in 004, 49.3 in 012)       +35
+clock tree       +35     3.9 ps (run 012; 3.0 in 008, 1.7 in 011)        +31
+global route     +31     20.9 ps (run 008; 17.3 in 009, 6.1 in 011;      +10
+                         run 012 gained 1.5 ps)
 detailed route   +10     sign-off's reading of the same database         0
 ===============  ======  ==============================================  ============
 
@@ -413,7 +417,8 @@ Runs 009 and 010 met the detailed-route figure (+13.0 and +16.6 ps) and missed t
 (+66.1, +31.5 and +30.3 ps in run 010). From run 011 the placement repairs setup to 95 ps
 before detailed placement (``flow/scripts/place_repair.tcl``) and the tree's repair aims at
 38 ps. Run 011 ended placement at +93.9 ps, the tree at +39.8, global route at +38.1 and the
-routed block at +32.0 ps before any ECO, each over its figure.
+routed block at +32.0 ps before any ECO, each over its figure; run 012 (a clean clone, ``make
+signoff``) at +92.4, +43.1, +39.2 and +40.7 ps.
 
 7.2 Hold
 --------
