@@ -88,7 +88,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(AGG_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(AGG_ROOT)/flow/scripts/place_connect.tcl
 # Setup is repaired before detailed placement to 95 ps over zero, so that
-# the stage meets its figure in flow/stage_margins.tsv (+89 ps), which
+# the stage meets its figure in flow/stage_margins.tsv (+90 ps), which
 # holds room for what the tree costs. Runs 009 and 010 had no repair here
 # and ended placement at +66 ps. On run 010's placement the repair
 # resized 47 cells (44 threshold swaps) and ended the stage at +93.9 ps.

@@ -63,10 +63,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # margin of 20 ended the tree at +23.4 ps (11 repair cells) and global route
 # at +20.4 ps; 30 ended them at +30.7 (21 cells) and +29.7 ps, with 2,625
 # and 361 hold buffers at the two stages against 2,623 and 66. Runs 009
-# and 010 ended the tree at +31.5 ps with 30, under the tree's figure of
-# +34 ps in flow/stage_margins.tsv; the margin is 38, so that the tree ends
-# over its figure and global route, which lost 1.2 to 3.0 ps after the
-# tree in runs 004 to 010, over its +31 ps.
+# and 010 ended the tree at +31.5 ps with 30, under the tree's figure
+# (then +34 ps, +35 from run 012) in flow/stage_margins.tsv; the margin is
+# 38, so that the tree ends over its figure and global route, which lost
+# 1.2 to 3.9 ps after the tree in runs 004 to 012, over its +31 ps.
 export SETUP_SLACK_MARGIN     = 38
 export HOLD_SLACK_MARGIN      = 5
 # Slew is repaired 20% inside the Liberty limit (repair_design). On run
