@@ -35,7 +35,8 @@ R2     high      ``rst_n`` after a header and four data beats:    ``rst_n`` is t
 R3     high      Each via stack to M8 puts an M7 landing across   Every M7 grid shape at minimum width on free      ``scripts/check_m7_reservation.py`` on the
                  two or three reserved tracks, because the grid   tracks at a fixed phase; router tracks only on    layout; seen failing on a copy with its straps
                  generator ignores routing blockages.             free phases, obstructions before routing          moved onto reserved tracks; passes on the
-                                                                                                                    routed blocks of runs 005, 008, 009, 010 and 011
+                                                                                                                    routed blocks of runs 005, 008, 009, 010, 011
+                                                                                                                    and 012
 R4     high      Flat 50 ps SRAM hold at FF leaves each of the    SRAM clock pins on their own leaf buffers about   Run 004/005: SRAMs 28 to 37 ps early at FF, no
                  1,251 SRAM inputs about 23 ps short, with no     35 ps early, 3,500 cells budgeted for hold        hold buffer at an SRAM input; on run 005's
                  cells planned for it.                                                                              routed block the hold misses at FF were 104 SI
@@ -59,7 +60,12 @@ R4     high      Flat 50 ps SRAM hold at FF leaves each of the    SRAM clock pin
                                                                                                                     removed two SRAM clock delay buffers in place of
                                                                                                                     hold buffers; 2,711 in the final ECO
                                                                                                                     database, 2,689 functional, 22 shift, none at an
-                                                                                                                    SRAM input; hold +5.1 ps at FF at sign-off
+                                                                                                                    SRAM input; hold +5.1 ps at FF at sign-off. Run
+                                                                                                                    012 (signed off): 1,331 after the tree and 397
+                                                                                                                    at global route, none at an SRAM input; 2,554 in
+                                                                                                                    the final ECO database, 2,538 functional, 16
+                                                                                                                    shift, none at an SRAM input; hold +3.1 ps at FF
+                                                                                                                    at sign-off
 R5     medium    A forwarded-sum input can never be selected,     Operand select of the four banks' data or -0,     ``hot`` (hot rows at 9 to 12 cycle spacing, exact
                  because the write always lands before the next   with an assertion that no word is read before     sums) with the tracker assertion on;
                  read of the same word.                           its write; no forwarding                          ``bank_pipeline.m``
@@ -75,11 +81,11 @@ R9     medium    The core counted both edges of a toggle, so a    A level that r
                  timeout-domain reset while it was high added a   falls at half count; rising edges counted; the    tick crossing with a slot one tick from expiry
                  tick.                                            reset clears the level
 R10    medium    South-tier banks at R0/MY put the read-data      South tier at R180 (left) and MX (right)          ``scripts/check_floorplan.py`` (orientation) and
-                 pins 47 to 84 um from the band, about 25 mm of                                                     the read-data wire length of run 011's
-                 extra wire on the busiest buses.                                                                   placement: 10.9 um a net north, 16.0 um south
+                 pins 47 to 84 um from the band, about 25 mm of                                                     the read-data wire length of run 012's
+                 extra wire on the busiest buses.                                                                   placement: 10.9 um a net north, 16.3 um south
                                                                                                                     (``scripts/placement_report.py``)
-R11    medium    The middle band is about 72% full at its         Tiers toward the west, east margin for the row    Placement density map of run 011
-                 centre and east before growth, while the         buffer, array allowed into the central gaps,      (``runs/011_density.png``); region density
+R11    medium    The middle band is about 72% full at its         Tiers toward the west, east margin for the row    Placement density map of run 012
+                 centre and east before growth, while the         buffer, array allowed into the central gaps,      (``runs/012_density.png``); region density
                  channels are at 17%.                             halos of about 2 um                               limits in ``scripts/check_floorplan.py``
 =====  ========  ===============================================  ================================================  ===================================================
 

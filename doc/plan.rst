@@ -331,10 +331,11 @@ so no signal layer gains a shape, but the routed signals were not checked agains
 KLayout deck on the grid's M6 to M9 shapes alone finds only V7.M8.AUX.2, on every V7 cut of the
 old grid and the new one alike. No DRC of the whole layout was run with the new grid.
 
-Measured at sign-off with the 7.2 um pitch: run 010 read 1.158% on VDD and 1.182% on VSS, and
-the signed-off layout (run 011 after its fourth ECO round) 1.242% on VDD (7.82 mV, at a register
-leaf buffer on the west edge) and 1.183% on VSS (7.45 mV, at the directory SRAM). Both are under
-the 2.3% aimed at, with a margin of 7.9 and 8.3 mV to the 2.5% limit.
+Measured at sign-off with the 7.2 um pitch: run 010 read 1.158% on VDD and 1.182% on VSS,
+run 011 after its fourth ECO round 1.242% on VDD (7.82 mV, at a register leaf buffer on the west
+edge) and 1.183% on VSS (7.45 mV, at the directory SRAM), and the signed-off layout (run 012)
+1.157% on VDD (7.29 mV) and 1.181% on VSS (7.44 mV), both at the directory SRAM. Both are under
+the 2.3% aimed at, with a margin of 8.5 and 8.3 mV to the 2.5% limit (15.75 mV).
 
 6.4 RTL freeze and outline
 --------------------------
@@ -503,7 +504,19 @@ removed, and the check also kept clock nets' wires on purpose, to keep the tree'
 the check reads names as written, stops on a name it cannot find, and reroutes a clock net named
 in a marker; on a copy of run 011's final database one more round with these changes rerouted
 the clock net. The check session takes up to 34 GB, so an ECO is not run beside another block's
-detailed route.
+detailed route. In run 012, a clean clone at 2532ba6, the first round routed 321 nets with two
+checks (5 markers, then none) and the next two found nothing to repair.
+
+Sign-off holds every register on a port path within 50 ps of the mean clock arrival of all the
+clock's registers. Run 012's reset synchronizer flops, on the south edge beside ``rst_n``, read
+50.5 and 51.8 ps after the mean at SS on the routed block (sign-off 52.1 ps): their leaves hang
+on a branch buffer that drives twelve leaves and 48 fF, so the leaves' input slew is 92.6 ps,
+and no leaf net within 30 um read under +49 ps. The ECO therefore gives a port register more
+than 40 ps after the mean a copy of its leaf buffer, on the leaf's own input net, beside it and
+driving it alone, after the timing repair (the new pins have no parasitics until routed). On run
+012 this took both flops to +44.7 and +44.6 ps, and sign-off read 44.6 ps: the branch net, not
+the leaf, holds most of the delay, and repairing branch slew in the tree stage, which treats
+the cause, has not been done.
 
 7.3 Area and power
 ------------------
