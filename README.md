@@ -36,6 +36,12 @@ sign-off that compares them; `make signoff` has not been run as one
 command at a commit after 2532ba6. Commits after 7346845 change
 documents and flow comments only.
 
+**Open:** one uninterrupted `make signoff` from a clean clone at HEAD
+(about 3 h 40 min at 8 threads: 1 h 43 min of it detailed route) to show
+the whole result end to end at one commit. Runs repeat exactly at a
+fixed thread count, so it is expected to give run 012's layout, but it
+has not been run.
+
 Every stage met its figure in `flow/stage_margins.tsv` before the ECO
 (placement +92.4 ps against +90, tree +43.1 against +35, global route
 +39.2 against +31, routed block +40.7 against +10). The RC correlation
