@@ -100,6 +100,13 @@ flow-final: flow-route
 # parasitics at all (EST-0027), so that one new repeater drove its routed
 # wire at 549 ps against 320 ps. The second round reads that wire.
 ECO_SLACK_PS  ?= 0
+# A round also repairs when hold at any corner reads under ECO_HOLD_PS or
+# a pin's slew lies within ECO_SLEW_MARGIN percent of its limit. Runs 012
+# and a rebuild of its inputs ended at +3.1 and +1.8 ps of hold at FF and
+# 319.6 and 319.1 ps of slew against 320 ps, which the rounds after the
+# first, judging only misses, left as they were.
+ECO_HOLD_PS     ?= 5
+ECO_SLEW_MARGIN ?= 5
 # ECO_ROUTE=0 stops the ECO after the threshold swap, before any repair
 # that needs routing.
 ECO_ROUTE     ?= 1
@@ -115,17 +122,17 @@ ECO_SIGNOFF   = cd $(AGG_ROOT) && signoff run signoff/agg.toml
 .PHONY: flow-eco1 flow-eco2 flow-eco do-flow-eco
 flow-eco1: flow-final
 	$(STAMP) $(FLOW_STAMPS)/eco1 $(WORK_HOME)/results/asap7/agg/$(ECO1_VARIANT)/6_final.gds \
-	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/final -- \
+	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_HOLD_PS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/final -- \
 	  $(MAKE) -f $(AGG_ROOT)/flow/back.mk do-flow-eco ECO_FROM=$(FLOW_VARIANT) ECO_TO=$(ECO1_VARIANT)
 
 flow-eco2: flow-eco1
 	$(STAMP) $(FLOW_STAMPS)/eco2 $(WORK_HOME)/results/asap7/agg/$(ECO2_VARIANT)/6_final.gds \
-	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/eco1 -- \
+	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_HOLD_PS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/eco1 -- \
 	  $(MAKE) -f $(AGG_ROOT)/flow/back.mk do-flow-eco ECO_FROM=$(ECO1_VARIANT) ECO_TO=$(ECO2_VARIANT)
 
 flow-eco: flow-eco2
 	$(STAMP) $(FLOW_STAMPS)/eco $(ECO_RESULTS)/6_final.gds \
-	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/eco2 -- \
+	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_HOLD_PS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/eco2 -- \
 	  $(MAKE) -f $(AGG_ROOT)/flow/back.mk do-flow-eco ECO_FROM=$(ECO2_VARIANT) ECO_TO=$(ECO_VARIANT)
 
 # One round: ECO_FROM's final layout in, ECO_TO's out. Sign-off's
@@ -142,7 +149,8 @@ do-flow-eco:
 	$(BACK_ORFS) FLOW_VARIANT=$(ECO_FROM) run RUN_SCRIPT=$(BACK_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  AGG_ECO_RESULTS=$(WORK_HOME)/results/asap7/agg/$(ECO_TO) \
 	  AGG_ECO_SPEF_SLOW=$(ECO_SPEF)/SS.spef AGG_ECO_SPEF_FAST=$(ECO_SPEF)/FF.spef \
-	  AGG_ECO_SLACK_PS=$(ECO_SLACK_PS) AGG_ECO_ROUTE=$(ECO_ROUTE)
+	  AGG_ECO_SLACK_PS=$(ECO_SLACK_PS) AGG_ECO_HOLD_PS=$(ECO_HOLD_PS) \
+	  AGG_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) AGG_ECO_ROUTE=$(ECO_ROUTE)
 	cp $(WORK_HOME)/results/asap7/agg/$(ECO_TO)/6_1_fill.sdc $(WORK_HOME)/results/asap7/agg/$(ECO_TO)/6_final.sdc
 	$(BACK_ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 

@@ -35,12 +35,28 @@ set_propagated_clock [all_clocks]
 agg_report_open 7_eco_agg.rpt
 agg_report_slack routed
 
-# Slew and capacitance over the Liberty limits, every corner
+# Slew and capacitance over the Liberty limits, every corner, and the
+# worst pin slew as a share of its limit. Run 012 ended at 319.6 ps and a
+# rebuild of its inputs at 319.1 ps against 320 ps, with no pin over the
+# limit and so nothing for the ECO to repair. A pin within
+# AGG_ECO_SLEW_MARGIN percent of its limit now counts as a miss too, and
+# the repair below takes it to 10% inside the limit. On run 012's final
+# block, 32 pins lay within 5% of the limit and 56 within 10%. The check's
+# slack and limit read in the Liberty's unit, ps.
 proc agg_eco_electrical {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
+proc agg_eco_slew_share {} {
+  return [expr {100.0 * (1.0 - [sta::max_slew_check_slack_limit])}]
+}
+proc agg_eco_slew_near {} {
+  return [expr {[agg_eco_slew_share] > 100.0 - $::env(AGG_ECO_SLEW_MARGIN)}]
+}
 set electrical_before [agg_eco_electrical]
 agg_report "%-24s %d" electrical_routed $electrical_before
+agg_report "%-24s %.1f%% of its limit (%.1f ps), repaired above %.1f%%" worst_pin_slew [agg_eco_slew_share] \
+  [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] \
+  [expr {100.0 - $::env(AGG_ECO_SLEW_MARGIN)}]
 
 # Markers left by the round before. That round routed its nets and
 # checked them up to three times (below); in run 011 its last check still
@@ -210,10 +226,11 @@ agg_report "%-24s %d of %d over %.0f ps (mean %.1f ps at %s)" port_registers_far
   [dict size $port_arrivals] $port_skew_ps $port_mean $port_corner
 agg_report "%-24s %d" port_leaves_planned [dict size $far_leaves]
 
-set violated [expr {$electrical_before > 0 || [llength $carried_nets] > 0 || [dict size $far_leaves] > 0}]
+set violated [expr {$electrical_before > 0 || [agg_eco_slew_near] || [llength $carried_nets] > 0 \
+  || [dict size $far_leaves] > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
-  if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
+  if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_HOLD_PS)} {
     set violated 1
   }
 }
@@ -243,10 +260,11 @@ foreach corner $::env(CORNERS) {
 agg_report "%-24s %d" threshold_swaps $swapped
 agg_report_slack swapped
 
-set violated [expr {[agg_eco_electrical] > 0 || [llength $carried_nets] > 0 || [dict size $far_leaves] > 0}]
+set violated [expr {[agg_eco_electrical] > 0 || [agg_eco_slew_near] || [llength $carried_nets] > 0 \
+  || [dict size $far_leaves] > 0}]
 foreach corner $::env(CORNERS) {
   lassign [agg_corner_slack $corner] setup tns hold
-  if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_SLACK_PS)} {
+  if {$setup < $::env(AGG_ECO_SLACK_PS) || $hold < $::env(AGG_ECO_HOLD_PS)} {
     set violated 1
   }
 }
@@ -364,7 +382,7 @@ foreach removed $sram_delays_removed {
 # 329 ps against 320 ps) are long nets from weak drivers, SDFHx1 QN pins on
 # scan links over 100 um among them. Repair sizes or buffers them to 10%
 # inside the limit, as read on the extracted parasitics.
-if {[agg_eco_electrical]} {
+if {[agg_eco_electrical] || [agg_eco_slew_near]} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 repair_timing_helper
