@@ -299,6 +299,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(AGG_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The repairs inside the incremental route run on one thread, as in
+# grt_post.tcl: on 8 threads its updates stored new objects in the order
+# that the threads finished, and the database did not repeat.
+set threads [ord::thread_count]
+set_thread_count 1
 global_route -start_incremental
 
 # The stages before routing repair to the margins of config_back.mk (setup
@@ -494,6 +500,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+set_thread_count $threads
 
 # ------------------------------------------------------------------
 # Route, fill and supplies

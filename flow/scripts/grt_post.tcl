@@ -43,6 +43,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$leaf_buffer eq ""} {
   error "grt_post: the tree has no leaf buffer (clkbuf_leaf_*)"
 }
+# The leaf repair and the repair after it run on one thread. On 8 threads
+# the incremental routes inside them stored new objects in the order that
+# the threads finished, so that two runs from one tree database wrote
+# global route databases that differed from the first leaf buffer on, with
+# the same cells, nets, guides and figures.
+set threads [ord::thread_count]
+set_thread_count 1
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -59,6 +66,7 @@ if {[dict get $grt_leaves moved] + [dict get $grt_leaves inserted] > 0} {
 } else {
   global_route -end_incremental
 }
+set_thread_count $threads
 global_connect
 
 set slvt_percent [check_slvt_share]
