@@ -658,3 +658,288 @@ report section, and fails unless the check fails on each (``make check-faults``,
 ``tests/faults``). The scan, reset, SLVT and RC checks get small blocks built for the test, the
 margin and correlation checks small report files, and the floorplan and M7 checks a damaged copy of
 the placed design.
+
+8.4 Repeatability
+-----------------
+
+The flow runs at a fixed thread count (``NUM_CORES = 8``), since the placer and the router give
+other results at another count, and the flow's log gives the SHA-1 (first 20 hex digits) of every
+stage database. Two clean clones of one commit must write equal databases at every stage, so that a
+rebuild gives the committed hand-off views.
+
+Runs of the same stage inputs on this machine are compared below. Run 012 was built from 2532ba6
+and the two clean clones from 776f65b, whose stage inputs differ from 2532ba6 only in comments.
+A fourth copy in a folder of another path length reran detailed placement from the same
+resized database at 4, 8 and 15 threads and with 8 threads on two cores.
+
+==================  =====================  =====================  =====================
+Stage database      Run 012                Clean clone 1          Clean clone 2
+==================  =====================  =====================  =====================
+3_4_place_resized   c73e9e3fbc91f75b8412   c73e9e3fbc91f75b8412   c73e9e3fbc91f75b8412
+3_5_place_dp        f157f4329300fe42a415   f157f4329300fe42a415   f157f4329300fe42a415
+4_1_cts             23612b7ba13264ea15be   23612b7ba13264ea15be   23612b7ba13264ea15be
+5_1_grt             6f2b6234a33cda7ee472   186276ecf78e25d2f823   fb969ac89789b9d3a966
+==================  =====================  =====================  =====================
+
+Every detailed placement of the fourth copy wrote f157f4329300fe42a415 as well. The global route
+databases differed in every run, though the stage logs were equal but for run times and the
+databases held the same cells, masters, locations, nets, pin order, route guides and preferred
+access points. A copy of the stage that wrote a database after each command showed both runs
+equal through the stock repairs and the first estimate of ``flow/scripts/grt_post.tcl``, and
+different (3,032 bytes) from the clock leaf repair's first inserted buffer on. That repair and
+the timing repair after it run inside an incremental global route, whose updates on 8 threads
+store new objects in the order that the threads finish. Both repairs now run on one thread
+(``set_thread_count 1``), as does the ECO's repair inside its own incremental route. Two runs of
+the stage from one tree database then wrote e2b3d111a16cfeff2fca both, with the stage's figures
+unchanged (setup +39.2 ps at SS, hold +4.6 ps at FF, 15 leaf buffers added). The hook took
+112 and 114 s on one thread against 127 and 117 s on 8.
+
+A clean clone of c9fd23c built on another occasion wrote a different detailed placement
+(963463b0f59995ff411c) and differed from there on, although none of the runs above did. Its cause
+was not found, and a different host or tool build was not shown either. Each run record therefore
+names the tool versions, the binaries' checksums, the host's processor and the thread count.
+Whether detailed routing and the later stages repeat is shown by comparing two full clean runs of
+one commit (runs 013 and 014).
+
+9. Speed grade agg_1g1: timing budget
+=====================================
+
+The grade ``agg_1g1`` runs ``clk`` at 0.909 ns with the RTL, outline, pins and power grid of
+the 1.0 GHz block. The port delays stay at 0.4 ns (ingress) and 0.5 ns (egress), so every
+register path and every port path loses the same 91 ps. The figures in this section re-time
+the databases of run 012 at 0.909 ns in mode ``func`` at SS, with 30 ps of setup uncertainty,
+5% OCV and the port reference register chosen by ``at_mean_arrival``, as in the block's own
+SDC. Each session was also run at 1.0 ns and gave back run 012's own figures exactly (+92.4,
++43.1, +39.2 and +40.9 ps), so the two columns of 9.1 compare directly. No figure here comes
+from a database of the grade, and every change in 9.3 was made in a scratch session only. The
+sessions are ``scripts/grade_budget/*.tcl`` (``AGG_BUDGET_BUILD`` names the build folder of the
+run, ``STAGE`` the database and ``CLK_PERIOD`` the period in ps).
+
+9.1 Stage slack
+---------------
+
+The table gives the worst setup slack at SS of each stage of run 012 at both periods. The
+stages are timed on the flow's own estimates and the routed block on sign-off's extraction.
+
+=============  ==============================================  ========  ========  ==========
+Stage          Database and parasitics                         1.000 ns  0.909 ns  TNS 0.909
+=============  ==============================================  ========  ========  ==========
+placement      ``3_place.odb``, placement estimate, ideal         +92.4      +1.4          0
+               clocks
+clock tree     ``4_cts.odb``, placement estimate                  +43.1     -47.9     -4,746
+global route   ``5_1_grt.odb``, global route estimate             +39.2     -51.8     -7,739
+routed         ``base_eco/6_final.odb``, sign-off ``SS.spef``     +40.9     -50.1     -4,131
+=============  ==============================================  ========  ========  ==========
+
+Global route fails on 276 endpoints and the routed block on 255. At placement the worst path
+keeps 1.4 ps, on a configuration counter (``u_config.completed_total[14]``, depth 16). The
+global route is kept in ``5_1_grt.odb``, so its parasitics were estimated from the database
+without routing again.
+
+The grade's own stage table must hold as well as sign-off. With the losses of the 1.0 GHz
+block (section 7.1), the routed figure of +10 ps and up to 20.9 ps lost after global route
+call for +31 ps at global route, which is 83 ps above -51.8 ps. The budget carries about
+90 ps at global route (to about +38 ps).
+
+9.2 Path classes
+----------------
+
+The failing endpoints at 0.909 ns are grouped below by the names of their start and end
+registers. Fail and Worst are those of the routed block (``SS.spef``), and GR fail and GR worst
+those of global route. Depth counts the logic cells after the launch register. Wire is the
+share of the data path delay in nets, and SLVT the share of logic cells that are SLVT, both
+on the class's worst path of the routed block. Lane A1 is the FP32 alignment stage and A2 the
+normalisation stage.
+
+=======================================  ====  =====  =====  ====  ====  =======  ========
+Class                                    Fail  Worst  Depth  Wire  SLVT  GR fail  GR worst
+=======================================  ====  =====  =====  ====  ====  =======  ========
+lane A1, tracker operand to ``s1_*``       46  -50.1  14-18    4%   50%       55     -47.8
+lane A3, ``s2_*`` to ``sum_out``            8  -47.8  16-18    6%   61%        6     -19.9
+replicator to egress ``select_data``       33  -45.9   8-12   20%   20%       17     -33.8
+lane A2, ``s1_*`` to ``s2_*``              30  -43.0  14-18    1%   39%       44     -51.8
+tracker to row buffer ``stage_word``        3  -38.7   9-10   10%   30%        2     -39.6
+``m_axis_tready`` to egress outputs       127  -30.6      4   14%    0%      142     -48.5
+replicator ``queue_entry``                  6  -26.7  11-12   10%    0%        6     -27.6
+directory to configuration counters         1  -24.9     16    1%   56%        2     -30.1
+``_64336_`` to ``u_ingress.ready``          0   pass     \-    \-    \-        1     -15.7
+``m_axis_tvalid`` from ``u_reset_core``     1   -9.5      4   27%   75%        1     -10.1
+SRAM paths                                  0  +67.9     \-    \-    \-        0        \-
+=======================================  ====  =====  =====  ====  ====  =======  ========
+
+The adder lane classes are limited by the FP32 logic itself, with 1 to 6% in wire. The
+replicator's select is the only class with a fifth of its delay in wire. The largest class,
+``m_axis_tready`` into the egress output registers (127 endpoints), has four cells and passes
+with ideal clocks (9.3.3), so its loss lies in the clock arrival of those registers against
+the reference. The configuration counters were not expected among the worst classes. Their
+worst path at global route runs from ``u_directory.d3[100]`` through a chain of fourteen OR
+cells and an XOR into ``u_config.push_total[30]``. No SRAM path fails. The worst path out of
+an SRAM has +67.9 ps and the worst into one +140.7 ps. ``s_axis_tready`` passes with
++70.8 ps.
+
+9.3 Measured gains
+------------------
+
+9.3.1 Threshold
+^^^^^^^^^^^^^^^
+
+Logic cells on the failing cones were swapped to the SLVT cell of the same name and footprint
+(``replace_cell``) and the block timed again, round by round, until no path under the target
+had a cell left to swap. Each round takes the three worst paths to every endpoint under the
+target. Registers, clock gates and clock inverters stay LVT as the cell list requires. The
+routed block keeps its extracted parasitics through the swaps. The global route database has
+its parasitics estimated again after each round, because a swap drops the estimate of the
+cell's nets. The table gives the result.
+
+=============  ===========  =====  ==========  ========  =======  ===========================
+Database       Paths        Cells  SLVT share  Setup     Hold SS  Worst path after
+               swapped                         after     after
+=============  ===========  =====  ==========  ========  =======  ===========================
+routed         failing        777  6.1%         +0.4     +18.4    lane A3 (``sum_out[29]``)
+routed         under +100   3,802  11.6%       +10.5     +18.4    ``m_axis_tvalid``, all SLVT
+global route   failing        928  6.4%         +0.2      +9.4    lane A1 (``s1_small[0]``)
+global route   under +100   3,707  11.4%        +6.5      +0.1    counters (``push_total[30]``),
+                                                                  all SLVT
+=============  ===========  =====  ==========  ========  =======  ===========================
+
+Before the swaps the SLVT share is 4.7% and hold at SS is +18.4 ps (routed) and +9.4 ps
+(global route). On the failing cones alone the threshold gives 50.5 ps on the routed block and
+52.0 ps at global route. Swapping every path under +100 ps gives 58.3 ps at global route and
+then stops, because the two worst paths hold no cell left to swap. The share stays far under
+the 32% ceiling. Hold at FF was not timed after the swaps.
+
+The classes at global route after the wider swap are listed below.
+
+=========================================  =======  ============
+Class                                      Setup    Short of +38
+=========================================  =======  ============
+directory to configuration counters          +6.5          31.5
+``m_axis_tvalid`` from ``u_reset_core``      +6.8          31.2
+lane A2                                     +21.1          16.9
+``m_axis_tready`` to egress outputs         +29.5           8.5
+lane A1                                     +44.0            \-
+lane A3                                     +64.9            \-
+=========================================  =======  ============
+
+The replicator, tracker and other classes are over +100 ps after the swaps.
+
+9.3.2 Reset-gated outputs
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``m_axis_tvalid`` and ``s_axis_tready`` are gated by ``u_reset_core.reset_n_out`` on the south
+edge. The figures below are from the routed block on ``SS.spef`` at 0.909 ns.
+
+==================================================================  ==========
+Item                                                                Value (ps)
+==================================================================  ==========
+``m_axis_tvalid`` after the reference, sign-off timing                   388.5
+egress budget at 0.909 ns (909 - 500 - 30)                               379.0
+``m_axis_tvalid`` in the hand-off SS view at 10 fF, less the mean        402.3
+data path from ``reset_n_out`` to the port                               342.9
+of which three repeaters from the south edge                             190.7
+worst egress output register at the east edge, after the reference       277.9
+clock arrival of ``reset_n_out``, from the mean                          +44.6
+clock arrival of ``u_reset_core.metastable``, from the mean              +44.7
+port skew limit at 0.909 ns (5%)                                          45.5
+``s_axis_tready`` after the reference, against 479                       408.2
+==================================================================  ==========
+
+Sign-off times the output against its reference register and finds it 9.5 ps short. The
+figure of 402 ps used so far is the hand-off view's delay, which counts from the mean and is
+23 ps short. With every cell of the path SLVT the output reaches +10.5 ps on the routed block and +6.8 ps at
+global route, and it then limits the routed block. The flop's clock passes the 45.5 ps port
+skew limit by 0.9 ps, and only because of the ECO's leaf copy (``port_clock_leaf_1``). A reset
+flop beside the egress pins was not built. The egress output registers already there reach
+their ports 110 ps earlier than the reset output, which shows the room but is not a measure
+of such a flop.
+
+9.3.3 Clock tree
+^^^^^^^^^^^^^^^^
+
+The clock arrivals of the 10,408 ``clk`` registers of the routed block at SS are given below,
+each the midpoint of its early and late arrival as the port reference measures them.
+
+===================================  ===========  ================================================
+Figure                               Value        Register
+===================================  ===========  ================================================
+earliest                             384.5 ps     row buffer ``g_entry[0].g_word[5]``
+mean                                 455.3 ps
+latest                               528.0 ps     row buffer ``g_entry[0].g_word[0]``
+spread                               143.5 ps
+more than 20 ps from the mean        6,168
+more than 45.5 ps from the mean      1,125
+===================================  ===========  ================================================
+
+The branch nets of the tree (nets that drive a buffer, an inverter or a clock gate) with the
+highest slew at a load pin are listed below, from 1,105 branch nets, in ps. The ``g_entry``
+nets belong to ``u_multicast.u_row_buffer``, and the last net feeds the leaves of
+``u_reset_core``.
+
+==================================================  ========  =====  =====
+Net                                                 Driver    Loads  Slew
+==================================================  ========  =====  =====
+``delaynet_15_clk``                                 BUFx12        6  151.4
+``g_entry[2].g_word[2].u_clock_gate.gated_clk``     ICGx1         1  123.7
+``g_entry[1].g_word[2].u_clock_gate.gated_clk``     ICGx1         1  120.8
+``clknet_3_3_0_clk_trunk17600_regs``                BUFx12       13  120.1
+``g_entry[2].g_word[5].u_clock_gate.gated_clk``     ICGx1         1  118.3
+``clknet_leaf_3_clk_trunk17600``                    BUFx12        4  113.5
+``clknet_3_2_0_clk_trunk17600_regs``                BUFx12       14  109.5
+==================================================  ========  =====  =====
+
+Eleven of the fifteen worst are the outputs of the row buffer's ``ICGx1`` gates, each driving
+the wire to its gated subtree. A tree with less spread was not built, so its gain is bounded
+here by timing the routed block with ideal clocks. That removes the skew and also the OCV of
+the clock paths below their common point, so no tree reaches it. The bound is given below.
+
+=======================================  ==========  ==========
+Class, routed block at 0.909 ns          Propagated  Ideal
+=======================================  ==========  ==========
+lane A1 alignment                           -50.1       -40.0
+lane A3                                     -47.8       -52.2
+replicator to egress select                 -45.9       -22.5
+lane A2 normalisation                       -43.0        pass
+tracker to row buffer                       -38.7        pass
+``m_axis_tready`` to egress outputs         -30.6        pass
+replicator queue                            -26.7        -5.4
+directory to configuration counters         -24.9       -12.9
+``m_axis_tvalid``                            -9.5        pass
+TNS of all classes                         -4,131        -505
+failing endpoints                             255          49
+=======================================  ==========  ==========
+
+9.4 Budget
+----------
+
+The grade needs about 90 ps at global route, from -51.8 ps to about +38 ps. The table gives
+what each measure is expected to give there, in the planned order.
+
+=====  ===============================  =====================================================
+Order  Measure                          Expected at global route
+=====  ===============================  =====================================================
+1      SLVT on the failing cones,       52 ps on the failing cones (to +0.2 ps, 6.4%), up to
+       widened to the near-critical     58 ps with every path under +100 ps swapped (to
+       ones                             +6.5 ps, 11.4%), measured
+2      reset flop at the egress edge,   the 31 ps that ``m_axis_tvalid`` lacks after SLVT, and
+       within 20 ps of the mean         port skew met by the tree itself, not measured
+3      tree below its split points      the 8.5 ps of the ``m_axis_tready`` class and the
+       (spread, branch slew)            16.9 ps of lane A2, both of which pass with ideal
+                                        clocks, not measured
+4      configuration counters for       the 31.5 ps that the counters lack after SLVT, not
+       delay                            yet planned
+=====  ===============================  =====================================================
+
+SLVT alone takes the grade to about +6 ps at global route, so it covers about 60 of the 90 ps.
+After it the adder lane classes A1 and A3, the replicator and the tracker path are all over
++38 ps at global route. Lane A2 and the ``m_axis_tready`` class then rest on the tree, whose
+gain is a bound and not a measurement. ``m_axis_tvalid`` rests on the reset flop near the
+egress pins.
+
+The configuration counters are still short. With every cell SLVT their path reads +6.5 ps
+at global route, 31.5 ps under +38 ps, and ideal clocks give them at most 12 ps on the routed
+block. None of the three planned measures closes this class, so at least about 20 ps remain at
+global route. The counters must be synthesised for delay, or changed by a grade-only RTL patch applied
+to a copy of the RTL, for example a registered carry in the increment.
+
+Hold at FF after the swaps, leakage with 11% SLVT, the tree's real gain and the reset flop's
+real gain were not measured. They are measured on the grade's first placed and routed run.
