@@ -10,7 +10,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/agg.toml
 AGG_ROOT    := $(CURDIR)
 
-.PHONY: all ci test model-test unit bench bench-mutants early signoff clean-signoff
+.PHONY: all ci test model-test unit bench bench-mutants early signoff clean-signoff tool-versions
 
 all: ci
 
@@ -60,7 +60,11 @@ ci: model-test unit platform-faults bench-mutants early check-faults
 SIGNOFF_OUT = build/signoff/agg$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
 FINAL_ODB   = build/flow/results/asap7/agg/$(FLOW_VARIANT)_eco/6_final.odb
 
-signoff: handoff-views
+tool-versions:
+	mkdir -p build
+	scripts/tool_versions.sh $(NUM_CORES) | tee build/tool_versions.txt
+
+signoff: tool-versions handoff-views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -D eco=$(FLOW_VARIANT)_eco \
 	  --out $(SIGNOFF_OUT) || status=1; \
