@@ -10,7 +10,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/agg.toml
 AGG_ROOT    := $(CURDIR)
 
-.PHONY: all ci test model-test unit bench bench-mutants early signoff clean-signoff tool-versions
+.PHONY: all ci test model-test unit bench bench-mutants early signoff clean-signoff tool-versions compare-runs
 
 all: ci
 
@@ -72,3 +72,8 @@ signoff: tool-versions handoff-views
 	  CHECKS_SIGNOFF=$(SIGNOFF_OUT)/report.json CHECKS_WORK=build/checks/$(FLOW_VARIANT) || status=1; \
 	$(HANDOFF_CHECK) || status=1; \
 	exit $$status
+
+# Stage databases and hand-off views of this build against another run's
+# build folder (OTHER=path); fails unless every one is equal.
+compare-runs:
+	$(PYTHON) scripts/compare_runs.py build $(OTHER)
