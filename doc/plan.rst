@@ -692,7 +692,10 @@ store new objects in the order that the threads finish. Both repairs now run on 
 (``set_thread_count 1``), as does the ECO's repair inside its own incremental route. Two runs of
 the stage from one tree database then wrote e2b3d111a16cfeff2fca both, with the stage's figures
 unchanged (setup +39.2 ps at SS, hold +4.6 ps at FF, 15 leaf buffers added). The hook took
-112 and 114 s on one thread against 127 and 117 s on 8.
+112 and 114 s on one thread against 127 and 117 s on 8. Detailed routing from one of those
+databases, which hold run 012's content in another byte order, was stopped after its first
+iteration: that iteration's log equalled run 012's line for line (17,949 violations, 507,465 um
+of wire, each layer's length and every violation table).
 
 A clean clone of c9fd23c built on another occasion wrote a different detailed placement
 (963463b0f59995ff411c) and differed from there on, although none of the runs above did. Its cause
