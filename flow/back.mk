@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
 # The stages below name config_back.mk, which reads config.mk first.
-BACK_CONFIG  = $(AGG_ROOT)/flow/config_back.mk
+BACK_CONFIG  = $(FLOW_BACK_CONFIG)
 BACK_ORFS    = $(ORFS) DESIGN_CONFIG=$(BACK_CONFIG)
 BACK_SCRIPTS = $(AGG_ROOT)/flow/scripts
 FLOW_REPORTS = $(WORK_HOME)/reports/asap7/agg/$(FLOW_VARIANT)
@@ -20,7 +20,7 @@ BACK_FROM   ?= flow-place
 # Stage inputs
 # ------------------------------------------------------------------
 
-BACK_COMMON  = $(AGG_ROOT)/flow/config.mk $(BACK_CONFIG) $(PLATFORM_FILES) \
+BACK_COMMON  = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(BACK_CONFIG) $(PLATFORM_FILES) \
                $(BACK_SCRIPTS)/back_figures.tcl
 CTS_INPUTS   = $(BACK_COMMON) $(FLOW_STAMPS)/place $(SDC_SOURCES) \
                $(BACK_SCRIPTS)/cts_pre.tcl $(BACK_SCRIPTS)/cts_post.tcl $(BACK_SCRIPTS)/scan_reorder.tcl \

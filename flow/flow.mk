@@ -21,9 +21,23 @@ FLOW_SCRIPTS  = $(AGG_ROOT)/flow/scripts
 # Built by flow/tech/platform.mk before make reads this file's inputs.
 FLOW_PLATFORM = $(AGG_ROOT)/build/platform/asap7
 
+# Speed grade g1100 (clk at 0.909 ns) reads its own settings and SDC,
+# each over the block's, from flow/g1100 and constraints/g1100; its ECO
+# rounds are variants g1100_eco1, g1100_eco2 and g1100_eco.
+ifneq ($(filter g1100 g1100_%,$(FLOW_VARIANT)),)
+FLOW_CONFIG      ?= $(AGG_ROOT)/flow/g1100/config.mk
+FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/g1100/config_back.mk
+SDC_SOURCES      ?= $(wildcard $(AGG_ROOT)/constraints/g1100/*.sdc) $(AGG_ROOT)/constraints/agg_common.sdc \
+                    $(AGG_ROOT)/constraints/agg_shift.sdc
+FLOW_SDC         ?= $(AGG_ROOT)/constraints/g1100/agg_func.sdc
+GRADE_INPUTS      = $(FLOW_CONFIG) $(FLOW_BACK_CONFIG)
+endif
+FLOW_CONFIG      ?= $(AGG_ROOT)/flow/config.mk
+FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/config_back.mk
+
 # ORFS runs from the project's root, where the SDC finds its shared part.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(AGG_ROOT)/flow/config.mk \
+            DESIGN_CONFIG=$(FLOW_CONFIG) \
             WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
             NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
@@ -45,13 +59,13 @@ RTL_FILES       = $(sort $(wildcard $(AGG_ROOT)/rtl/*.sv))
 SDC_SOURCES    ?= $(wildcard $(AGG_ROOT)/constraints/*.sdc)
 PLATFORM_FILES  = $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl \
                   $(FLOW_PLATFORM)/openRoad/make_tracks.tcl $(FLOW_PLATFORM)/m7_reservation.tcl
-SYNTH_INPUTS    = $(AGG_ROOT)/flow/config.mk $(RTL_FILES) $(PLATFORM_FILES) \
+SYNTH_INPUTS    = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(RTL_FILES) $(PLATFORM_FILES) \
                   $(SDC_SOURCES) $(FLOW_EXTRA_INPUTS)
-FLOORPLAN_INPUTS = $(AGG_ROOT)/flow/config.mk $(PLATFORM_FILES) \
+FLOORPLAN_INPUTS = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(PLATFORM_FILES) \
                   $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
                   $(AGG_ROOT)/flow/floorplan.py \
                   $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
-PLACE_INPUTS    = $(AGG_ROOT)/flow/config.mk $(FLOW_STAMPS)/floorplan \
+PLACE_INPUTS    = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(FLOW_STAMPS)/floorplan \
                   $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/place_connect.tcl \
                   $(FLOW_SCRIPTS)/place_repair.tcl
 

@@ -1,0 +1,16 @@
+# ==================================================================
+# agg_flow.sdc : speed grade g1100, flow timing with scan enable free
+# ==================================================================
+
+set clk_period     909
+set tmo_clk_period 10000
+set scan_enable    free
+
+# The flow reads a copy of this file from its results folder, so the
+# shared part is then found from the grade's flow settings (flow/g1100).
+set common [file join [file dirname [file normalize [info script]]] .. agg_common.sdc]
+if {![file exists $common] && [info exists ::env(DESIGN_CONFIG)]} {
+  set project [file dirname [file dirname [file dirname [file normalize $::env(DESIGN_CONFIG)]]]]
+  set common [file join $project constraints agg_common.sdc]
+}
+source $common
