@@ -110,3 +110,36 @@ S3     medium    With W = S = 4 and every worker pushing rows in  The specificat
                  and the ingress runs at about 570 beats per      sustained workload uses the staggered order       staggered order at full rate
                  1000 cycles.                                     of interface 8.1
 =====  ========  ===============================================  ================================================  ===================================================
+
+4. Speed grade review
+=====================
+
+The plan of the 1.1 GHz grade ``agg_1g1`` (flow variant ``g1100``) was
+reviewed against the 1.0 GHz block's run 012. Its five findings are listed
+below. A finding whose run has not been made yet says so in the last
+column.
+
+=====  ========  ===============================================  ================================================  ===================================================
+Id     Severity  Failing case                                     Fix                                               Covered by
+=====  ========  ===============================================  ================================================  ===================================================
+G1     high      Run 012's stages read +1, -48, -52 and -50 ps    About 90 ps gained at global route, so that the   Plan section 9, run 012's databases at 0.909 ns:
+                 at 0.909 ns, and global route to routed has      grade's own stage margin table holds, not only    +1.4, -47.9, -51.8 and -50.1 ps, SLVT measured at
+                 lost up to 21 ps, so a budget of the 50 ps       sign-off                                          52 to 58 ps at global route (``scripts/
+                 that sign-off lacks fails the grade's own                                                          grade_budget``). Open: the grade's stage table on
+                 stage table.                                                                                       its final run
+G2     high      ``m_axis_tvalid`` is gated by the reset flop on  A reset flop near the egress edge, clocked        Plan 9.3.2: 388.5 ps after the reference against
+                 the south edge, 23 ps over the egress budget     within about 20 ps of the mean at SS by the       379 ps on run 012's routed block. Open: the
+                 at 0.909 ns, and the port skew limit tightens    tree itself                                       grade's port paths and port skew with the ECO's
+                 to 45.5 ps.                                                                                        leaf copy finding nothing
+G3     medium    Cutting the trunk gains no setup under           The gain taken below the split points (spread,    Plan 9.3.3: spread 143.5 ps at SS, branch nets up
+                 reconvergence pessimism removal and can leave    branch slew), the grade's insertion published     to 151.4 ps of slew. Open: hold buffers at SRAM
+                 no tree level early enough for SRAM hold.        at each corner, an SRAM clock level kept about    inputs and the grade's insertion table
+                                                                  35 ps ahead
+G4     high      Grade settings in the shared platform or         Every grade setting behind ``g1100``              ``flow/g1100`` and ``constraints/g1100`` over the
+                 scripts change what the 1.0 GHz block reads,     (``flow/g1100``, ``constraints/g1100``); at the   block's files; ``make -n -B signoff`` lists the
+                 so it no longer rebuilds to its views.           tag the block's stage inputs equal release 1.1's  1.0 GHz block's stage inputs unchanged. Open:
+                                                                                                                    the block's stamps compared at the tag
+G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; the grade builds the frozen
+                 re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       RTL of 65a84e5
+                                                                  locked testbench unchanged
+=====  ========  ===============================================  ================================================  ===================================================
