@@ -36,3 +36,13 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 011b  2026-12-26  a0364d9    sign-off    +16.6   0          +5.1    0         0      7,849   011_closure.rst
 012   2026-12-26  b22f7c6    sign-off    +40.9   0          +3.1    0         0      7,842   012_clean_signoff.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
+
+Runs of the 1.1 GHz grade (flow variant ``g1100``, ``clk`` at 0.909 ns)
+are listed below with the same columns, timed at 0.909 ns.
+
+====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
+Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DRC    Area    Record
+====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
+g101  2026-12-27  a9fdebc    global rt.  +38.3   0          +5.0    0         \-     \-      g101_first_pass.rst
+====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
+

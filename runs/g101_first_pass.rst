@@ -1,0 +1,84 @@
+.. ==================================================================
+.. g101_first_pass.rst : first pass of the 1.1 GHz grade
+.. ==================================================================
+
+=====================================================================
+Run g101: speed grade ``agg_1g1`` through global route, flow settings
+=====================================================================
+
+Run g101 is the first build of the 1.1 GHz grade (flow variant ``g1100``,
+``clk`` at 0.909 ns). A fresh clone of commit a9fdebc ran ``make flow-grt
+FLOW_VARIANT=g1100 NUM_CORES=4`` from 00:49 to 01:42 UTC on 2026-12-27,
+beside run 013's detailed route. The grade had only its own SDC
+(``constraints/g1100``); every other setting, the layer RC values among
+them, was the 1.0 GHz block's. It therefore measures what the flow's own
+repairs give at the new period, before any measure of plan section 9.4.
+
+.. image:: g101_placed.png
+   :width: 50%
+
+The picture is the placed design (``make flow-image FLOW_VARIANT=g1100``).
+
+1. Stages
+=========
+
+Setup and hold are the flow's own figures in ps at 0.909 ns, from the
+stage reports (``3_detailed_place.rpt``, ``4_cts_agg.rpt`` and
+``5_1_grt_agg.rpt``). The 1.0 GHz figures of run 013, built beside it
+from the same layer RC values, are given for comparison.
+
+=============  ==========  ========  ===========  ===========================================
+Stage          Setup SS    Hold FF   Run 013      Notes
+                                     (1.0 GHz)
+=============  ==========  ========  ===========  ===========================================
+placement      +70.8       \-        +95.1        the repair reached +89.3 ps with 963 cells
+                                                  resized (825 threshold swaps, 138 sized
+                                                  up), 35 buffers and 14 clones; legalising
+                                                  them cost 18.5 ps
+clock tree     +36.8       +3.1      +44.6        3,618 hold buffers (run 013: 1,565), none at
+                                                  an SRAM input; SLVT 6.3%
+global route   +38.3       +5.0      +38.5        overflow 0; SLVT 6.4%; 3,828 hold buffers in
+                                                  all; 2 clock pins left over 45 ps (63.0 ps)
+=============  ==========  ========  ===========  ===========================================
+
+The clock tree's register arrivals at SS and FF are below, in ps, from
+the tree stage's report on placement parasitics.
+
+========  ======  =====  ======  =====  ======
+Run       Corner  Min    Mean    Max    Spread
+========  ======  =====  ======  =====  ======
+g101      SS      429.3  498.4   598.8  169.5
+g101      FF      253.2  298.1   367.2  114.1
+013       SS      449.9  502.2   554.0  104.1
+013       FF      268.5  300.9   344.8   76.3
+========  ======  =====  ======  =====  ======
+
+Every SRAM leads its earliest feeder by 26.5 to 42.1 ps at FF.
+
+2. Findings
+===========
+
+The flow's repair, with SLVT among its moves, closed setup at the grade's
+period without any of the planned measures: global route reads +38.3 ps,
+the figure the budget of plan 9.4 asked for. The SLVT share is 6.4%,
+against the 11.4% that the budget's wider swap needed, because the repair
+also sized cells up and buffered.
+
+The grade misses on hold buffers. The tree stage added 3,618, against
+1,565 for the 1.0 GHz block, and global route brought the count to
+3,828, over the 3,500 that the whole block may use before routing and
+the ECO add theirs (run 012 added 1,223 after the tree). The register
+arrivals spread over 169.5 ps at SS against 104.1 ps for run 013, so
+the tree is the first suspect (plan 9.3.3, review finding G3), with the
+faster SLVT paths second.
+
+3. Not run or left open
+=======================
+
+- Detailed route, the ECO and sign-off were not run; the grade has no
+  ``signoff/agg_1g1.toml`` yet.
+- Worst paths by class were not read at this stage.
+- The grade's own layer RC values and stage margin table do not exist
+  yet; this run used the 1.0 GHz block's.
+- The reset-gated outputs and port skew (G2) were not judged apart; they
+  are inside the stage slack above.
