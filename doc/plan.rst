@@ -945,4 +945,12 @@ global route. The counters must be synthesised for delay, or changed by a grade-
 to a copy of the RTL, for example a registered carry in the increment.
 
 Hold at FF after the swaps, leakage with 11% SLVT, the tree's real gain and the reset flop's
-real gain were not measured. They are measured on the grade's first placed and routed run.
+real gain were not measured here.
+
+The grade's first build (run g101, ``runs/g101_first_pass.rst``) changed only the SDC and let
+the flow's own repairs work at 0.909 ns. They sized, buffered and swapped thresholds together
+(825 swaps at placement, SLVT 6.4%) and reached +38.3 ps at global route, every class of 9.2
+included, so the swap-only figures above understate what the flow's repair gives. The same run
+put 3,828 hold buffers in by global route, over the block's 3,500, with the registers' clock
+arrivals spread over 169.5 ps at SS. The grade's open work is therefore hold and the tree
+(G3) rather than setup.
