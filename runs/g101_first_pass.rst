@@ -72,7 +72,53 @@ arrivals spread over 169.5 ps at SS against 104.1 ps for run 013, so
 the tree is the first suspect (plan 9.3.3, review finding G3), with the
 faster SLVT paths second.
 
-3. Not run or left open
+3. Hold buffers: cause
+======================
+
+The tree stage's hold buffers of both runs were traced forward to the
+registers they serve, and the paths timed on each ``4_cts.odb`` at FF
+with placement parasitics and propagated clocks. The counts by unit are
+below.
+
+=========================================  =====  ========  ======
+Unit fed                                   g101   Run 013   Excess
+=========================================  =====  ========  ======
+``u_tracker``                              2,010  599       +1,411
+``u_multicast.u_egress``                   461    66        +395
+``u_array.g_lane[*]``                      175    63        +112
+``g_bank[*].u_bank_port`` (SRAM data)      114    8         +106
+``u_ingress`` (port paths)                 816    790       +26
+others                                     42     39        +3
+total                                      3,618  1,565     +2,053
+=========================================  =====  ========  ======
+
+On the 1,233 endpoints that g101 buffered, the capture clock follows the
+launch clock by 26.2 ps on average, against 5.5 ps in run 013, while the
+data paths are only 2.8 ps faster (33.3 against 36.1 ps without the hold
+cells) and carry 162 SLVT cells of 2,074 (run 013: 138 of 2,008). With
+run 013's clock arrivals g101 would have 604 endpoints under the 5 ps
+margin instead of 1,088; with run 013's data delays it would have 1,201.
+The excess is therefore skew between units, not faster logic: the row
+buffer's 3,803 registers arrive 35 ps earlier at SS than in run 013, and
+the tracker and the lanes 27 ps later; the 368 registers behind
+``u_array.u_gate_stage2.u_icg`` sit up to 73 ps after the mean after the
+stage's gate delay of 27.2 ps. Branch slew is alike in both (72 and 71
+branch nets over 60 ps).
+
+112 of g101's hold buffers lie on cones that end at bank 0's SRAM write
+data pins, where the SRAM clock leads its launching registers by only
+7.9 ps (run 013: 27.6 ps, no buffer on such a cone). The flow's count of
+buffers "at an SRAM input", and ``scripts/hold_buffers.py`` likewise,
+take only a buffer whose chain drives a macro pin, so they report none
+here; that count misses buffers upstream of logic.
+
+The next attempt is supported by these figures: balance the grade's tree
+between units, so that the row buffer and bank registers and the tracker
+and lane registers sit within about 10 ps of the mean, and set the gate
+delays of the grade's tree from its own arrivals rather than the 1.0 GHz
+block's. Neither has been tried.
+
+4. Not run or left open
 =======================
 
 - Detailed route, the ECO and sign-off were not run; the grade has no
