@@ -36,22 +36,28 @@ sign-off that compares them; `make signoff` has not been run as one
 command at a commit after 2532ba6. Commits after 7346845 change
 documents and flow comments only.
 
-**Open: the flow did not repeat, so release 1.1 is not yet made.** A
-clean clone of c9fd23c gave SIGNOFF FAIL with `rebuilt` failing (its
-Liberty and SDC views differed from run 012's) and the own check
-`rc_correlation` failing (M7 capacitance +10.4%). Its stage databases
-differed from run 012's from detailed placement on. On this machine,
-runs of the same inputs repeat bit for bit through the clock tree
-(doc/plan.rst, section 8.4), but the global route did not: the clock
-leaf repair and the timing repair inside its incremental route stored
-new objects in thread order. Commit 595453e runs those repairs, and the
-ECO's, on one thread, after which two global routes from one tree
-database wrote equal databases. Commit b320606 re-centres M5 and M7
-capacitance on run 012's medians and makes each ECO round repair hold
-under +5 ps and pin slew within 5% of its limit. Run 013 (a clean clone
-of 595453e) is to show these, and run 014, a second clean clone of the
-release commit, that the whole flow repeats; neither is finished at
-this commit. Until then the figures below are run 012's.
+**Open: release 1.1, a block signed off by one clean `make signoff`
+whose rebuild repeats.** A clean clone of c9fd23c gave SIGNOFF FAIL with
+`rebuilt` failing (its Liberty and SDC views differed from run 012's)
+and the own check `rc_correlation` failing (M7 capacitance +10.4%). On
+this machine runs of the same inputs repeat bit for bit through the
+clock tree, but the global route did not: the clock leaf repair and the
+timing repair inside its incremental route stored new objects in thread
+order (doc/plan.rst, section 8.4). Commit 595453e runs those repairs,
+and the ECO's, on one thread; two global routes from one tree database
+then wrote equal databases, and a detailed route from one of them
+repeated run 012's first iteration line for line. Commit b320606
+re-centres M5 and M7 capacitance on run 012's medians and makes each
+ECO round repair hold under +5 ps and pin slew within 5% of its limit.
+
+Run 013, a clean clone of 595453e (`runs/013_repeatable_flow.rst`),
+routed to 0 violations in 2 h 20 min and ended its three ECO rounds at
++14.9 ps of setup at SS and +5.0 ps of hold at FF in the ECO's own
+timing; its sign-off in `make signoff` was still running at this
+commit. Its views are to be committed, and run 014, a second clean
+clone of the release commit, is to show the same stage checksums and
+views before `v1.1` is tagged. Until then the signed-off figures below
+are run 012's.
 
 Every stage met its figure in `flow/stage_margins.tsv` before the ECO
 (placement +92.4 ps against +90, tree +43.1 against +35, global route
