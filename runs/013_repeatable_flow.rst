@@ -100,3 +100,17 @@ Round    Setup SS   Hold FF    Notes
 
 The rounds after the first repaired again because hold read under the
 new trigger of +5 ps, which run 012's rounds had left at +2.2 ps.
+
+4. Sign-off in ``make signoff``
+===============================
+
+``signoff run`` on the third round's database, inside ``make signoff``,
+ran while the committed views were still run 012's. ``rebuilt`` failed on
+them (1 of 10 items: the LEF equal, every Liberty view, both SDC files
+and the scan chains different), as it must after a change to the layer
+RC values. Every other check that had ended by 04:35 UTC passed: lock,
+placement, size, structure, grid, design, bench, crossings, macros,
+coverage, equiv, parasitics, electrical, corners, slack, gatesim, lvs,
+power, exceptions, constrained, clocks, sdc, routing, mutants, ir, drc,
+rtl and goals; frozen, antenna and levels had nothing to judge. The
+views were then committed (b69cd72).

@@ -53,11 +53,15 @@ ECO round repair hold under +5 ps and pin slew within 5% of its limit.
 Run 013, a clean clone of 595453e (`runs/013_repeatable_flow.rst`),
 routed to 0 violations in 2 h 20 min and ended its three ECO rounds at
 +14.9 ps of setup at SS and +5.0 ps of hold at FF in the ECO's own
-timing; its sign-off in `make signoff` was still running at this
-commit. Its views are to be committed, and run 014, a second clean
-clone of the release commit, is to show the same stage checksums and
-views before `v1.1` is tagged. Until then the signed-off figures below
-are run 012's.
+timing. In its `make signoff`, every check that had ended by 04:35 UTC
+passed (slack, clocks with port skew, electrical, routing, DRC, LVS, IR,
+power, function, bench) except `rebuilt`, which compared the views then
+committed, run 012's; `faults` and `record` were still running at this
+commit. Run 013's views are committed (b69cd72). Run 014, a second
+clean clone of the release commit, is to give the same stage checksums
+and views, and `signoff run --record` and `--release` are to pass on it,
+before `v1.1` is tagged. Until then the signed-off figures below are
+run 012's.
 
 Every stage met its figure in `flow/stage_margins.tsv` before the ECO
 (placement +92.4 ps against +90, tree +43.1 against +35, global route
