@@ -15,7 +15,8 @@ sign-off after the ECO of commit 8918868 and 8695091; for run 011, from
 sign-off after the ECO of commit 7f9b49c; for 011b, from sign-off on run
 011's database after a fourth ECO round with the scripts of a0364d9,
 SIGNOFF PASS; for run 012, a clean clone, from sign-off after the ECO of
-b22f7c6, SIGNOFF PASS). Hold is the worst hold slack over the corners. Area is the standard-cell
+b22f7c6, SIGNOFF PASS; for run 013, a clean clone of 595453e, from
+sign-off after its ECO, SIGNOFF PASS with its views committed). Hold is the worst hold slack over the corners. Area is the standard-cell
 area in um2, macros left out. A dash marks a figure that the stage does
 not give.
 
@@ -35,6 +36,7 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 011   2026-12-26  fa0aa06    sign-off    +16.6   0          +5.1    0         2      7,849   011_closure.rst
 011b  2026-12-26  a0364d9    sign-off    +16.6   0          +5.1    0         0      7,849   011_closure.rst
 012   2026-12-26  b22f7c6    sign-off    +40.9   0          +3.1    0         0      7,842   012_clean_signoff.rst
+013   2026-12-27  595453e    sign-off    +14.9   0          +5.0    0         0      7,808   013_repeatable_flow.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 
 Runs of the 1.1 GHz grade (flow variant ``g1100``, ``clk`` at 0.909 ns)

@@ -4,17 +4,17 @@ agg,bench_ingress_beats_per_kcycle,1000
 agg,bench_lanes,8
 agg,bench_steady_from_ns,513
 agg,bench_steady_to_ns,9512
-agg,cell_area_um2,7841.84
+agg,cell_area_um2,7808.14
 agg,core_area_um2,33585.5
 agg,die_area_um2,35220.1
 agg,excepted_endpoints,20
 agg,exceptions,7
-agg,hold_slack_ns,0.003096
+agg,hold_slack_ns,0.005042
 agg,max_delays_ns,1
 agg,period_ns,1
-agg,power_mw,73.8559
+agg,power_mw,73.7951
 agg,push_throughput,1000
-agg,setup_slack_ns,0.040869
+agg,setup_slack_ns,0.014918
 agg,synth_cells,39529
 agg,timed_endpoints,44596
-agg,wire_length_um,506067
+agg,wire_length_um,513705
