@@ -50,7 +50,7 @@ block's pins. The block has no generated clocks. It crosses the tick level from 
 ``clk`` itself, so the top needs no synchronizer.
 
 The clock insertion delay from the ``clk`` pin to the block's registers is given below, from
-the final report of the signed-off layout (run 012 after its third ECO round, commit b22f7c6,
+the final report of the signed-off layout (run 013 after its third ECO round, commit 595453e,
 OpenRCX parasitics). Port budgets count from the
 mean arrival, so the top's clock at the ``clk`` pin must be balanced against its own registers
 that talk to the block as if the block's registers were clocked at that mean: the late
@@ -59,15 +59,15 @@ Liberty view carries this latency in its arcs.
 =========  ======  ===========  ==========  ===========  =========
 Clock      Corner  Minimum      Mean        Maximum      Spread
 =========  ======  ===========  ==========  ===========  =========
-clk        SS      384.5 ps     455.3 ps    528.0 ps     143.6 ps
-clk        FF      227.7 ps     274.9 ps    324.6 ps     96.9 ps
-tmo_clk    SS      58.3 ps      58.6 ps     58.8 ps      0.5 ps
-tmo_clk    FF      33.3 ps      33.5 ps     33.7 ps      0.4 ps
+clk        SS      425.7 ps     477.3 ps    561.2 ps     135.5 ps
+clk        FF      259.8 ps     291.6 ps    355.8 ps     96.0 ps
+tmo_clk    SS      55.0 ps      55.2 ps     55.5 ps      0.5 ps
+tmo_clk    FF      31.8 ps      31.9 ps     32.2 ps      0.4 ps
 =========  ======  ===========  ==========  ===========  =========
 
-At sign-off the registers on port paths lie within 50 ps of that mean at each corner (44.6 ps
+At sign-off the registers on port paths lie within 50 ps of that mean at each corner (41.9 ps
 at SS on the signed-off layout, at the reset synchronizer's output flop, which has a leaf buffer
-of its own). Run 009 had one scan chain end at 52.6 ps, which the chain-end
+of its own, as do three other port registers). Run 009 had one scan chain end at 52.6 ps, which the chain-end
 choice of the later flow removes.
 
 4. Resets
@@ -149,8 +149,8 @@ M1/M2  rails        0.018 um   0.54 um    follow the rows
 =====  ===========  =========  =========  ============================================
 
 The block holds its own static IR drop within 2.5% of the supply at SS (15.75 mV at 0.63 V) on
-each rail, measured from its M9 pins. On the workload, sign-off measured 73.9 mW and a drop of
-1.157% on VDD and 1.181% on VSS on the signed-off layout (run 012, M8 straps at 7.2 um); run
+each rail, measured from its M9 pins. On the workload, sign-off measured 73.8 mW and a drop of
+1.219% on VDD and 1.182% on VSS on the signed-off layout (run 013, M8 straps at 7.2 um); run
 009, whose grid had M8 at 21.6 um, read 2.504% and 2.459%, over the limit on VDD
 (doc/plan.rst, section 6.3). In the NIC the top's drop to those pins adds to the
 block's own, so the chip's limit has to be divided between the levels. If the chip's limit is
