@@ -59,10 +59,10 @@ Liberty view carries this latency in its arcs.
 =========  ======  ===========  ==========  ===========  =========
 Clock      Corner  Minimum      Mean        Maximum      Spread
 =========  ======  ===========  ==========  ===========  =========
-clk        SS      425.7 ps     477.3 ps    561.2 ps     135.5 ps
-clk        FF      259.8 ps     291.6 ps    355.8 ps     96.0 ps
-tmo_clk    SS      55.0 ps      55.2 ps     55.5 ps      0.5 ps
-tmo_clk    FF      31.8 ps      31.9 ps     32.2 ps      0.4 ps
+clk        SS      425.7 ps     477.3 ps    552.6 ps     126.9 ps
+clk        FF      260.0 ps     291.6 ps    347.7 ps     87.6 ps
+tmo_clk    SS      55.1 ps      55.4 ps     55.6 ps      0.5 ps
+tmo_clk    FF      31.8 ps      32.0 ps     32.2 ps      0.4 ps
 =========  ======  ===========  ==========  ===========  =========
 
 At sign-off the registers on port paths lie within 50 ps of that mean at each corner (41.9 ps
