@@ -58,7 +58,11 @@ Weaknesses found and not yet treated: the count of hold buffers "at an
 SRAM input" (flow report and `make hold-buffers`) takes only a buffer
 whose chain drives a macro pin, not one upstream of logic that ends at
 one; the port skew of the reset flops still rests on the ECO's leaf
-copy, because branch-net slew is not repaired in the tree stage.
+copy, because branch-net slew is not repaired in the tree stage; and
+run 013 lost 23.7 ps from global route to the routed block, more than
+the 21 ps that the stage margin table's global route figure (+31 ps)
+allows for. The table and the flow are left as they are until release
+1.1, so that run 014 rebuilds run 013 from the same inputs.
 
 The 1.1 GHz grade (flow variant `g1100`, doc/plan.rst section 9) has its
 timing budget and a first build through global route (run g101:
