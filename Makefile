@@ -7,7 +7,6 @@ SHELL       := /bin/bash
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
-CONFIG      := signoff/agg.toml
 AGG_ROOT    := $(CURDIR)
 
 .PHONY: all ci test model-test unit bench bench-mutants early signoff clean-signoff tool-versions compare-runs
@@ -57,7 +56,9 @@ ci: model-test unit platform-faults bench-mutants early check-faults
 # The command's verdict and the project's own checks both run, and the
 # target fails when either fails. Another flow variant is judged with
 # FLOW_VARIANT=NAME, its report then in build/signoff/agg-NAME.
-SIGNOFF_OUT = build/signoff/agg$(if $(filter-out base,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
+# The 1.1 GHz grade (g1100) has its own configuration and report folder.
+CONFIG      = signoff/$(if $(filter g1100 g1100_%,$(FLOW_VARIANT)),agg_1g1,agg).toml
+SIGNOFF_OUT = build/signoff/$(basename $(notdir $(CONFIG)))$(if $(filter-out base g1100,$(FLOW_VARIANT)),-$(FLOW_VARIANT))
 FINAL_ODB   = build/flow/results/asap7/agg/$(FLOW_VARIANT)_eco/6_final.odb
 
 tool-versions:

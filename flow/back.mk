@@ -169,8 +169,11 @@ HANDOFF_SPEF_SLOW   ?= $(HANDOFF_SOURCE)/6_final.spef
 HANDOFF_SPEF_FAST   ?= $(HANDOFF_SOURCE)/6_final.spef
 HANDOFF_CHAINS      ?= $(FLOW_REPORTS)/scan_chains.txt
 HANDOFF_PLATFORM    ?= $(FLOW_PLATFORM)
-HANDOFF_DIR         ?= $(AGG_ROOT)/build/handoff
-HANDOFF_WORK        ?= $(AGG_ROOT)/build/handoff_work
+HANDOFF_NAME        ?= handoff$(if $(filter g1100 g1100_%,$(FLOW_VARIANT)),_g1100)
+HANDOFF_DIR         ?= $(AGG_ROOT)/build/$(HANDOFF_NAME)
+HANDOFF_WORK        ?= $(AGG_ROOT)/build/$(HANDOFF_NAME)_work
+HANDOFF_SDC_func    ?= $(FLOW_SDC)
+HANDOFF_SDC_shift   ?= $(AGG_ROOT)/constraints/agg_shift.sdc
 HANDOFF_THREADS     ?= 4
 
 # Kit views of each corner, macros included
@@ -208,7 +211,7 @@ handoff-views: $(HANDOFF_AFTER)
 	    AGG_HANDOFF_LIBS_SS="$(HANDOFF_LIBS_ss)" AGG_HANDOFF_LIBS_TT="$(HANDOFF_LIBS_tt)" \
 	    AGG_HANDOFF_LIBS_FF="$(HANDOFF_LIBS_ff)" AGG_HANDOFF_SPEF_SS=$(HANDOFF_SPEF_ss) \
 	    AGG_HANDOFF_SPEF_TT=$(HANDOFF_SPEF_tt) AGG_HANDOFF_SPEF_FF=$(HANDOFF_SPEF_ff) \
-	    AGG_HANDOFF_MODE_SDC=$(AGG_ROOT)/constraints/agg_$(mode).sdc AGG_HANDOFF_OUTPUT=$(HANDOFF_DIR)/agg_$(mode).sdc \
+	    AGG_HANDOFF_MODE_SDC=$(HANDOFF_SDC_$(mode)) AGG_HANDOFF_OUTPUT=$(HANDOFF_DIR)/agg_$(mode).sdc \
 	    $(HANDOFF_OPENROAD) $(BACK_SCRIPTS)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(mode).log 2>&1 &&) true
 	@echo "handoff: timing models at SS, TT and FF"
 	@$(foreach corner,ss tt ff,\
@@ -226,7 +229,7 @@ handoff-views: $(HANDOFF_AFTER)
 HANDOFF_CHECK = $(PYTHON) $(AGG_ROOT)/scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check \
   --libs-ss $(HANDOFF_LIBS_ss) --libs-tt $(HANDOFF_LIBS_tt) --libs-ff $(HANDOFF_LIBS_ff) \
   --tech-lef $(HANDOFF_TECH_LEF) --reservation $(HANDOFF_PLATFORM)/m7_reservation.tcl \
-  --func-sdc $(AGG_ROOT)/constraints/agg_func.sdc --shift-sdc $(AGG_ROOT)/constraints/agg_shift.sdc
+  --func-sdc $(HANDOFF_SDC_func) --shift-sdc $(HANDOFF_SDC_shift)
 
 handoff-check:
 	$(HANDOFF_CHECK)
