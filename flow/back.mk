@@ -37,13 +37,27 @@ FINAL_INPUTS = $(BACK_COMMON) $(FLOW_STAMPS)/route $(BACK_SCRIPTS)/final_post.tc
 
 .PHONY: flow-cts flow-grt flow-route flow-final
 
+# Hold buffers of the stage's database by the path they serve, with every
+# buffer whose cone reaches an SRAM input counted as at that input. The
+# count is the flow's own report and not a stage input, so it is written
+# again only when the database or the script is newer.
+HOLD_SCRIPT = $(AGG_ROOT)/scripts/hold_buffers.py
+define hold_report
+	@if [ $(2) -nt $(1) ] && [ $(2) -nt $(HOLD_SCRIPT) ]; then echo "$(notdir $(2)) kept"; else \
+	  $(OPENROAD_PY) $(HOLD_SCRIPT) --odb $(1) --report $(2) > $(FLOW_LOGS)/$(basename $(notdir $(2))).log 2>&1 \
+	    || { tail -n 5 $(FLOW_LOGS)/$(basename $(notdir $(2))).log; exit 1; }; \
+	  sed -n 2,3p $(2); fi
+endef
+
 flow-cts: $(BACK_FROM)
 	$(STAMP) $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/4_cts.odb "$(SETTINGS)" $(CTS_INPUTS) -- \
 	  $(BACK_ORFS) do-4_1_cts do-4_cts
+	$(call hold_report,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_REPORTS)/4_cts_hold_buffers.txt)
 
 flow-grt: flow-cts
 	$(STAMP) $(FLOW_STAMPS)/grt $(FLOW_RESULTS)/5_1_grt.odb "$(SETTINGS)" $(GRT_INPUTS) -- \
 	  $(BACK_ORFS) do-5_1_grt
+	$(call hold_report,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_REPORTS)/5_1_grt_hold_buffers.txt)
 
 # ------------------------------------------------------------------
 # Detailed route, fill and final report

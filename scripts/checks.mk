@@ -70,6 +70,8 @@ own-checks:
 	$(call own_check,floorplan,$(CHECKS_OPENROAD) -python scripts/check_floorplan.py --odb $(CHECKS_FINAL) \
 	  --config flow/config.mk --outline $(CHECKS_OBJECTS)/outline.mk \
 	  --reservation $(CHECKS_PLATFORM)/m7_reservation.tcl)
+	$(call own_check,hold_buffers,$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(CHECKS_FINAL) \
+	  --fail-at-sram)
 	$(own_checks_verdict)
 
 # ------------------------------------------------------------------
@@ -124,9 +126,12 @@ path-classes:
 	  head -14 $$out; echo; \
 	done
 
-# Hold buffers of the final database by the path they serve
+# Hold buffers by the path they serve, of the final database or of any
+# stage's (HOLD_ODB=path). The goal fails when any is at an SRAM input.
+HOLD_ODB ?= $(CHECKS_FINAL)
+
 .PHONY: hold-buffers
 hold-buffers:
 	@mkdir -p $(CHECKS_WORK)
-	$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(CHECKS_FINAL) 2>&1 \
+	$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(HOLD_ODB) --fail-at-sram 2>&1 \
 	  | grep -v ORD-0039 | tee $(CHECKS_WORK)/hold_buffers.txt

@@ -139,3 +139,31 @@ END {master}
 
 END LIBRARY
 """
+
+
+# ------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------
+
+def hold_block(sram_cone=False):
+    """A register to register path and a scan link, each with a hold buffer.
+
+    With sram_cone, the functional path's gate drives an SRAM write data
+    pin instead of the capture register, so that its hold buffer sits
+    upstream of logic on a cone that ends at the SRAM.
+    """
+    ports = [("input", 1, "clk"), ("input", 1, "scan_in"), ("output", 1, "scan_out")]
+    wires = ["low", "high", "launch_n", "held", "gated", "captured_n", "scan_held", "[127:0] write_data"]
+    cells = [("TIELOx1_ASAP7_75t_R", "tie_low", {"L": "low"}),
+             ("TIEHIx1_ASAP7_75t_R", "tie_high", {"H": "high"}),
+             ("DFFHQNx1_ASAP7_75t_R", "launch_reg", {"CLK": "clk", "D": "low", "QN": "launch_n"}),
+             ("HB1xp67_ASAP7_75t_R", "hold1", {"A": "launch_n", "Y": "held"}),
+             ("NAND2xp33_ASAP7_75t_R", "data_gate", {"A": "held", "B": "high", "Y": "gated"}),
+             ("DFFHQNx1_ASAP7_75t_R", "capture_reg",
+              {"CLK": "clk", "D": "low" if sram_cone else "gated", "QN": "captured_n"}),
+             ("BUFx2_ASAP7_75t_R", "data_buffer", {"A": "gated" if sram_cone else "low", "Y": "write_data[0]"}),
+             ("fakeram_256x128", "u_sram", {"clk": "clk", "wd_in": "write_data"}),
+             ("HB1xp67_ASAP7_75t_R", "hold2", {"A": "scan_in", "Y": "scan_held"}),
+             ("SDFHx1_ASAP7_75t_R", "scan_reg", {"CLK": "clk", "D": "low", "SE": "low", "SI": "scan_held",
+                                                  "QN": "scan_out"})]
+    return netlist(ports, wires, cells)

@@ -293,6 +293,29 @@ def test_slvt_share_missing_input(tmp_path):
 
 
 # ------------------------------------------------------------------
+# hold_buffers
+# ------------------------------------------------------------------
+
+def test_hold_buffers(tmp_path):
+    sram_lef = (PLATFORM / "lef/fakeram_256x128.lef").read_text()
+    check = OPENROAD + ["-python", "scripts/hold_buffers.py", "--fail-at-sram"]
+    output = passes(check + ["--odb", build_odb(small_blocks.hold_block(), tmp_path / "good", sram_lef)])
+    assert "sram 0, functional 1, port 0, shift 1" in output, output[-3000:]
+
+    # a hold buffer in front of a gate whose cone ends at the SRAM
+    bad = build_odb(small_blocks.hold_block(sram_cone=True), tmp_path / "bad", sram_lef)
+    _, output = fails("hold_buffers", check + ["--odb", bad], "1 hold buffer at an SRAM input")
+    assert "hold_buffers_chain_at_macro 0" in output, output[-3000:]
+
+
+def test_hold_buffers_missing_input(tmp_path):
+    check = OPENROAD + ["-python", "scripts/hold_buffers.py", "--fail-at-sram"]
+    fails("hold_buffers", check + ["--odb", tmp_path / "none.odb"], "no database")
+    fails("hold_buffers", check + ["--odb", build_odb(small_blocks.vt_block(2), tmp_path / "no_hold")],
+          "no cell named hold*")
+
+
+# ------------------------------------------------------------------
 # m7_reservation, on the placed database
 # ------------------------------------------------------------------
 
