@@ -65,7 +65,11 @@ R4     high      Flat 50 ps SRAM hold at FF leaves each of the    SRAM clock pin
                                                                                                                     at global route, none at an SRAM input; 2,554 in
                                                                                                                     the final ECO database, 2,538 functional, 16
                                                                                                                     shift, none at an SRAM input; hold +3.1 ps at FF
-                                                                                                                    at sign-off
+                                                                                                                    at sign-off. Counted by every combinational
+                                                                                                                    path into an SRAM input (plan 7.2), run 012
+                                                                                                                    holds 16 at bank 1's upper SRAM from the tree
+                                                                                                                    on and run 013 none (``make hold-buffers``, an
+                                                                                                                    own check of ``make signoff``)
 R5     medium    A forwarded-sum input can never be selected,     Operand select of the four banks' data or -0,     ``hot`` (hot rows at 9 to 12 cycle spacing, exact
                  because the write always lands before the next   with an assertion that no word is read before     sums) with the tracker assertion on;
                  read of the same word.                           its write; no forwarding                          ``bank_pipeline.m``
@@ -133,8 +137,8 @@ G2     high      ``m_axis_tvalid`` is gated by the reset flop on  A reset flop n
                  to 45.5 ps.                                                                                        leaf copy finding nothing
 G3     medium    Cutting the trunk gains no setup under           The gain taken below the split points (spread,    Plan 9.3.3: spread 143.5 ps at SS, branch nets up
                  reconvergence pessimism removal and can leave    branch slew), the grade's insertion published     to 151.4 ps of slew. Open: hold buffers at SRAM
-                 no tree level early enough for SRAM hold.        at each corner, an SRAM clock level kept about    inputs and the grade's insertion table
-                                                                  35 ps ahead
+                 no tree level early enough for SRAM hold.        at each corner, an SRAM clock level kept about    inputs (run g101: 112 after the tree, 150 at
+                                                                  35 ps ahead                                       global route) and the grade's insertion table
 G4     high      Grade settings in the shared platform or         Every grade setting behind ``g1100``              ``flow/g1100`` and ``constraints/g1100`` over the
                  scripts change what the 1.0 GHz block reads,     (``flow/g1100``, ``constraints/g1100``); at the   block's files; ``make -n -B signoff`` lists the
                  so it no longer rebuilds to its views.           tag the block's stage inputs equal release 1.1's  1.0 GHz block's stage inputs unchanged. Open:

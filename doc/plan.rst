@@ -435,6 +435,25 @@ into the SRAMs lose those 35 ps of setup, which the read request path (over 0.5 
 the write path (about 0.45 ns) absorb. The remaining hold repair, with shift-mode hold on the
 chains, is budgeted at 3,500 cells. All these figures are estimates.
 
+No hold buffer may sit at an SRAM input, in either grade. A hold buffer (a cell of the repair,
+named ``hold*``) is at an SRAM input when any path from its output through combinational cells
+reaches an input pin of an SRAM macro. The path ends at the pins of flops, latches and clock
+gates, at ports and at macros. A buffer whose cone also reaches registers still counts as at the
+SRAM, since its delay is on the SRAM's input path all the same. Every other hold buffer is
+counted by the pin that ends its chain of hold buffers: a scan flop's SI pin (shift), a port, or
+any other pin (functional). ``scripts/hold_buffers.py`` makes the count on any stage database
+from the tree on. ``make hold-buffers`` runs it on the final database, or on another one named
+with ``HOLD_ODB=path``, and fails when any buffer is at an SRAM input, as does the own check of
+section 8.3. The flow writes the count after the tree stage and after global route of every
+variant, as ``4_cts_hold_buffers.txt`` and ``5_1_grt_hold_buffers.txt`` in the variant's
+reports. The figure ``hold_buffers_at_sram`` in ``4_cts_agg.rpt`` keeps an older, narrower
+meaning: it takes only a buffer of the tree stage's own repair whose output net holds a macro
+pin, so it misses a buffer in front of logic. It stays as it is, because the 1.0 GHz block's
+tree stage reads the script that writes it. Records up to run 013 that give "none at an SRAM
+input" used that narrower meaning or the chain alone. By the full count, run 012's signed-off
+database holds 16 such buffers, on the write data of bank 1's upper SRAM, and run 013 none
+(``runs/g101_first_pass.rst``, section 3).
+
 Measured: in run 004/005, with the chains stitched by location before the tree, hold repair
 took 9,628 buffers after the tree and 823 at global route, 8,491 of the first on SI pins, and
 the routed block still missed hold at FF by 8.0 ps on 104 SI pins and one D pin, none at an
@@ -649,15 +668,16 @@ RC correlation         pre-route R and C within 10% (median) of OpenRCX on M2 to
                        global-route setup WNS within 30 ps of sign-off WNS
 stage margins          placement, clock tree, global and detailed route each meet their
                        figure in the setup margin table
+hold buffers           no hold buffer on a combinational path into an SRAM input (7.2)
 =====================  ==================================================================
 
 The floorplan, pin, orientation and layer checks also run in CI on the placed design. A check
 that cannot run fails, and until sign-off passes each miss is listed in signoff/pending with its
 figure. CI also runs each check of the table on a bad input, on a missing file and on an empty
 report section, and fails unless the check fails on each (``make check-faults``, in
-``tests/faults``). The scan, reset, SLVT and RC checks get small blocks built for the test, the
-margin and correlation checks small report files, and the floorplan and M7 checks a damaged copy of
-the placed design.
+``tests/faults``). The scan, reset, SLVT, hold buffer and RC checks get small blocks built for
+the test, the margin and correlation checks small report files, and the floorplan and M7 checks a
+damaged copy of the placed design.
 
 8.4 Repeatability
 -----------------

@@ -35,10 +35,11 @@ placement      +70.8       \-        +95.1        the repair reached +89.3 ps wi
                                                   resized (825 threshold swaps, 138 sized
                                                   up), 35 buffers and 14 clones; legalising
                                                   them cost 18.5 ps
-clock tree     +36.8       +3.1      +44.6        3,618 hold buffers (run 013: 1,565), none at
-                                                  an SRAM input; SLVT 6.3%
+clock tree     +36.8       +3.1      +44.6        3,618 hold buffers (run 013: 1,565), 112
+                                                  at an SRAM input (section 3); SLVT 6.3%
 global route   +38.3       +5.0      +38.5        overflow 0; SLVT 6.4%; 3,828 hold buffers in
-                                                  all; 2 clock pins left over 45 ps (63.0 ps)
+                                                  all, 150 at an SRAM input; 2 clock pins
+                                                  left over 45 ps (63.0 ps)
 =============  ==========  ========  ===========  ===========================================
 
 The clock tree's register arrivals at SS and FF are below, in ps, from
@@ -118,6 +119,46 @@ and lane registers sit within about 10 ps of the mean, and set the gate
 delays of the grade's tree from its own arrivals rather than the 1.0 GHz
 block's. Neither has been tried.
 
+Counting
+--------
+
+The count now follows every combinational path from a hold buffer's
+output and takes the buffer as at an SRAM input when one reaches an SRAM
+input pin (plan section 7.2). It was run as ``make hold-buffers
+HOLD_ODB=path`` on each database below, in the results folder of each
+run's build, in about 2 s each. The counts are below, with the goal's
+verdict. The earlier count, by the chain of hold buffers alone, gives
+none at an SRAM input on every one of them.
+
+=====  ========================  =======  ==========  =====  ======
+Run    Database                  Hold     At an SRAM  Shift  Goal
+                                 buffers  input
+=====  ========================  =======  ==========  =====  ======
+g101   ``g1100/4_1_cts.odb``     3,618    112         11     fails
+g101   ``g1100/5_1_grt.odb``     3,828    150         18     fails
+013    ``base/4_1_cts.odb``      1,565    0           14     passes
+013    ``base/5_1_grt.odb``      1,835    0           22     passes
+013    ``base/6_final.odb``      1,835    0           22     passes
+013    ``base_eco/6_final.odb``  1,976    0           22     passes
+012    ``base/4_1_cts.odb``      2,002    16          9      fails
+012    ``base/5_1_grt.odb``      2,399    16          16     fails
+012    ``base_eco/6_final.odb``  2,554    16          16     fails
+=====  ========================  =======  ==========  =====  ======
+
+g101's 112 buffers after the tree reach 104 write data pins of bank 0's
+lower SRAM (108 buffers) and 4 of its upper SRAM (4 buffers). After
+global route the 150 reach all eight bank SRAMs, on write data and
+address pins, 109 of them bank 0's lower SRAM.
+
+Run 012, which was signed off, holds 16 such buffers from its tree stage
+to its last ECO round, on 16 write data pins of bank 1's upper SRAM. The
+last worst endpoint of its tree repair was ``wd_in[91]`` of that SRAM, at
++5.0 ps, so that SRAM's write data was hold-critical after the tree. Run
+013 has none at any stage. OpenSTA's fanout of each hold buffer's output
+to the timing endpoints (``get_fanout -endpoints_only``) gave the same
+counts on g101's tree and global route databases and on the final
+databases of runs 012 and 013.
+
 4. Not run or left open
 =======================
 
@@ -128,3 +169,6 @@ block's. Neither has been tried.
   yet; this run used the 1.0 GHz block's.
 - The reset-gated outputs and port skew (G2) were not judged apart; they
   are inside the stage slack above.
+- No flow run has yet written the count's own reports
+  (``4_cts_hold_buffers.txt``, ``5_1_grt_hold_buffers.txt``); their make
+  step was run only outside the flow, on g101's tree database.

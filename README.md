@@ -54,15 +54,20 @@ against 320 (the ECO now repairs within 5% of the limit); M5 and M7
 capacitance within -4.6% and +1.0% after re-centring on run 012's
 medians (commit b320606).
 
-Weaknesses found and not yet treated: the count of hold buffers "at an
-SRAM input" (flow report and `make hold-buffers`) takes only a buffer
-whose chain drives a macro pin, not one upstream of logic that ends at
-one; the port skew of the reset flops still rests on the ECO's leaf
-copy, because branch-net slew is not repaired in the tree stage; and
-run 013 lost 23.7 ps from global route to the routed block, more than
-the 21 ps that the stage margin table's global route figure (+31 ps)
-allows for. The table and the flow are left as they are until release
-1.1, so that run 014 rebuilds run 013 from the same inputs.
+A hold buffer now counts as at an SRAM input when any combinational path
+from it reaches an SRAM input pin, where the flow's report and `make
+hold-buffers` used to take only a buffer whose chain drives a macro pin.
+By that count run 013 has none, but run 012, signed off before it, has
+16 on bank 1's upper SRAM (runs/g101_first_pass.rst, section 3).
+`make signoff` now fails on any.
+
+Weaknesses found and not yet treated: the port skew of the reset flops
+still rests on the ECO's leaf copy, because branch-net slew is not
+repaired in the tree stage; and run 013 lost 23.7 ps from global route
+to the routed block, more than the 21 ps that the stage margin table's
+global route figure (+31 ps) allows for. The table and the flow are
+left as they are until release 1.1, so that run 014 rebuilds run 013
+from the same inputs.
 
 The 1.1 GHz grade (flow variant `g1100`, doc/plan.rst section 9) has its
 timing budget and a first build through global route (run g101:
@@ -85,7 +90,7 @@ with its views committed (b69cd72).
 | Cell count | about 50,000 | 39,529 at synthesis, 54,944 placed cells in the final database | run 013, 595453e |
 | Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +14.9 ps (run 012: +40.9) | run 013, 595453e |
 | Hold, every corner | >= 0 at sign-off | +5.0 ps at FF, +20.4 ps at SS | run 013, 595453e |
-| Hold buffers | 3,500 budgeted, none at an SRAM input | 1,976 (1,954 functional, 22 shift), none whose chain drives an SRAM input | run 013, 595453e |
+| Hold buffers | 3,500 budgeted, none at an SRAM input | 1,976 (1,954 functional, 22 shift), none on a path into an SRAM input | run 013, 595453e |
 | Clock slew | 60 ps at TT | 47.7 ps | run 013, 595453e |
 | Port skew | 50 ps | 41.9 ps at SS, 36.6 at TT, 33.7 at FF | run 013, 595453e |
 | Pin slew | 320 ps | 291.7 ps at SS, 273.8 ps at FF | run 013, 595453e |
