@@ -71,7 +71,7 @@ own-checks:
 	  --config flow/config.mk --outline $(CHECKS_OBJECTS)/outline.mk \
 	  --reservation $(CHECKS_PLATFORM)/m7_reservation.tcl)
 	$(call own_check,hold_buffers,$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(CHECKS_FINAL) \
-	  --fail-at-sram)
+	  --fail-at-sram --limit $(HOLD_BUFFER_BUDGET))
 	$(own_checks_verdict)
 
 # ------------------------------------------------------------------
@@ -130,8 +130,11 @@ path-classes:
 # stage's (HOLD_ODB=path). The goal fails when any is at an SRAM input.
 HOLD_ODB ?= $(CHECKS_FINAL)
 
+# Hold repair budget of the whole block (plan section 7)
+HOLD_BUFFER_BUDGET ?= 3500
+
 .PHONY: hold-buffers
 hold-buffers:
 	@mkdir -p $(CHECKS_WORK)
-	$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(HOLD_ODB) --fail-at-sram 2>&1 \
+	$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(HOLD_ODB) --fail-at-sram --limit $(HOLD_BUFFER_BUDGET) 2>&1 \
 	  | grep -v ORD-0039 | tee $(CHECKS_WORK)/hold_buffers.txt

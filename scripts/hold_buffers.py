@@ -3,7 +3,7 @@
 # ==================================================================
 """Run with openroad -python, on any stage database from the clock tree on.
 
-    hold_buffers.py --odb 4_cts.odb [--report FILE] [--fail-at-sram]
+    hold_buffers.py --odb 4_cts.odb [--report FILE] [--fail-at-sram] [--limit N]
 
 A hold buffer (cell named hold*) is at an SRAM input when any path from
 its output through combinational cells reaches an input pin of a macro.
@@ -23,6 +23,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--report")
 parser.add_argument("--fail-at-sram", action="store_true")
+parser.add_argument("--limit", type=int)
 options = parser.parse_args()
 
 
@@ -185,6 +186,11 @@ print(text, end="")
 if options.report:
     with open(options.report, "w") as report:
         report.write(text)
+
+if options.limit is not None:
+    if total > options.limit:
+        fail(f"{total} hold buffers, over the budget of {options.limit}")
+    print(f"hold_buffers: PASS: {total} hold buffers within {options.limit}")
 
 if options.fail_at_sram:
     if counts["sram"]:
