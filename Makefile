@@ -65,11 +65,15 @@ tool-versions:
 	mkdir -p build
 	scripts/tool_versions.sh $(NUM_CORES) | tee build/tool_versions.txt
 
+# The own checks are called through OWN_CHECKS, not $(MAKE) itself, so
+# that a dry run (make -n) prints this recipe instead of running sign-off.
+OWN_CHECKS = $(MAKE) --no-print-directory own-checks
+
 signoff: tool-versions handoff-views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -D eco=$(FLOW_VARIANT)_eco \
 	  --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS_FINAL=$(FINAL_ODB) CHECKS_VARIANT=$(FLOW_VARIANT) \
+	$(OWN_CHECKS) CHECKS_FINAL=$(FINAL_ODB) CHECKS_VARIANT=$(FLOW_VARIANT) \
 	  CHECKS_SIGNOFF=$(SIGNOFF_OUT)/report.json CHECKS_WORK=build/checks/$(FLOW_VARIANT) || status=1; \
 	$(HANDOFF_CHECK) || status=1; \
 	exit $$status

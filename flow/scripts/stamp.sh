@@ -16,8 +16,20 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
 done
 shift
 
+# A dry run (make -n) says whether the stage would run, and runs nothing.
+flags=${MAKEFLAGS%% *}
+case "$flags" in
+  -*|*=*) dry=0 ;;
+  *n*) dry=1 ;;
+  *) dry=0 ;;
+esac
+
 for file in $inputs; do
   if [ ! -f "$file" ]; then
+    if [ $dry = 1 ]; then
+      echo "$(basename "$stamp"): would run, $file not built yet"
+      exit 0
+    fi
     echo "stamp: missing input $file" >&2
     exit 1
   fi
@@ -27,6 +39,11 @@ hash=$( { printf '%s\n' "$settings"; for file in $inputs; do sha256sum "$file" |
 
 if [ -f "$result" ] && [ "$hash" = "$(cat "$stamp" 2>/dev/null)" ]; then
   echo "$(basename "$stamp"): inputs unchanged, $(basename "$result") kept"
+  exit 0
+fi
+
+if [ $dry = 1 ]; then
+  echo "$(basename "$stamp"): would run, inputs changed"
   exit 0
 fi
 
