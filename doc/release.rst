@@ -13,14 +13,17 @@ Release 1.0 hands ``agg_top`` to the NIC top as the starting point for
 its integration, with the technology set-up, the cell list, the RC and
 margin tables and the block's views. The block is **not signed off**:
 the release carries the open items of section 4, and a later release
-replaces it once they are closed. The release is tagged ``v1.0``.
+replaces it once they are closed. Release 1.0 is commit 7cb3d05, which
+added these notes. The repository holds no tag for it, so the release is
+named by that commit.
 
 The views and figures come from run 010 (``runs/010_head_signoff.rst``),
 a ``make signoff`` at 4 threads from a clean checkout. Its stages up to
 placement were built at commit d6e2de0, the tree to the final report at
 1daa14e, and the ECO, views, sign-off and own checks at 8695091. No
-input of those stages has changed up to the tagged commit, so ``make
-signoff`` there rebuilds the same database.
+input of those stages has changed up to commit 7cb3d05, so ``make
+signoff`` there runs the same stages on the same inputs. How far such a
+rebuild repeats the database is given in doc/plan.rst section 8.4.
 
 2. Sign-off
 ===========
