@@ -30,7 +30,9 @@ FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/g1100/config_back.mk
 SDC_SOURCES      ?= $(wildcard $(AGG_ROOT)/constraints/g1100/*.sdc) $(AGG_ROOT)/constraints/agg_common.sdc \
                     $(AGG_ROOT)/constraints/agg_shift.sdc
 FLOW_SDC         ?= $(AGG_ROOT)/constraints/g1100/agg_func.sdc
-GRADE_INPUTS      = $(FLOW_CONFIG) $(FLOW_BACK_CONFIG)
+GRADE_INPUTS      = $(FLOW_CONFIG)
+GRADE_BACK_INPUTS = $(FLOW_CONFIG) $(FLOW_BACK_CONFIG)
+GRADE_CTS_INPUTS  = $(AGG_ROOT)/flow/g1100/cts_balance.tcl
 endif
 FLOW_CONFIG      ?= $(AGG_ROOT)/flow/config.mk
 FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/config_back.mk

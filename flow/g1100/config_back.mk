@@ -11,3 +11,23 @@ include $(G1100_ROOT)/flow/config_back.mk
 
 # SDC read by the hooks once the tree is built
 export AGG_FLOW_SDC = $(G1100_ROOT)/constraints/g1100/agg_flow.sdc
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The grade's own step runs first and then the block's (flow/scripts/
+# cts_post.tcl): leaf repair, branch-net slew, then every gated branch and
+# the register trunk brought to the block's mean arrival. In run g101 the
+# tree builder's delay buffers left the row buffer's gates 35 ps before
+# the mean at SS and the tracker's 27 ps after it, and 3,618 hold buffers
+# followed (run 013: 1,565).
+export POST_CTS_TCL             = $(G1100_ROOT)/flow/g1100/cts_balance.tcl
+export AGG_BALANCE_TOLERANCE_PS = 8
+export AGG_BRANCH_SLEW_PS       = 50
+
+# No useful skew on the adder array. The block's delays (24 and 23 ps on
+# stages 1 and 2) moved stage 2's 368 registers 27.2 ps later in g101,
+# which left them up to 73 ps after the mean and launching the lanes'
+# last stage (s2 to sum_out) 54 ps short before repair.
+export AGG_GATE_DELAYS_PS       =
