@@ -128,8 +128,8 @@ set leaves [clock_leaf_repair $::env(AGG_CLOCK_LEAF_SLEW_PS) $tree_buffer]
 # cannot be sized up (flow/tech/cell_list.tsv). A buffer's net gets the
 # trunk buffer's size, and a buffer halfway along only where it drives a
 # single load: on g101's placement a buffer for part of the loads of a
-# wider branch added a stage to that part alone, and spread the register
-# trunk's units over 80 ps.
+# wider branch added a stage to that part alone, and spread the units on
+# the register trunk from 14 ps before to 40 ps after the mean.
 proc balance_branch_over {target_ps} {
   set over [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
