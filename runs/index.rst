@@ -46,5 +46,6 @@ are listed below with the same columns, timed at 0.909 ns.
 Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DRC    Area    Record
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 g101  2026-12-27  a9fdebc    global rt.  +38.3   0          +5.0    0         \-     \-      g101_first_pass.rst
+g102  2026-12-27  1b935f5    global rt.  +38.0   0          +5.0    0         \-     \-      g102_tree_balance.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 
