@@ -51,6 +51,14 @@ tracker gates (9)                                   1,408  478 to 522    506 to 
 all registers                                      10,408  502.2         498.4
 =================================================  ======  ============  ============
 
+The placements differ little. g101 was placed against the 0.909 ns SDC
+and its repair swapped 825 thresholds, sized 138 cells up and added 35
+buffers and 14 clones, yet against run 013's placement its registers
+moved 3.3 um at the median (10.7 um at the 90th percentile) and its 57
+clock gates 2.2 um at the median, 32.6 um at most (bank 1's capture
+gate). The tree builder's clustering and balancing turned these moves
+into group means that differ by up to 68 ps (stage 2).
+
 The block's gate delays added to this rather than correcting it. Asked
 for 24 and 23 ps, they moved stage 1 by 12.3 ps (two buffers; run 013
 35.3 ps) and stage 2 by 27.2 ps (three buffers), which put stage 2's
