@@ -50,12 +50,12 @@ define hold_report
 endef
 
 flow-cts: $(BACK_FROM)
-	$(STAMP) $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/4_cts.odb "$(SETTINGS)" $(CTS_INPUTS) -- \
+	+$(STAMP) $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/4_cts.odb "$(SETTINGS)" $(CTS_INPUTS) -- \
 	  $(BACK_ORFS) do-4_1_cts do-4_cts
 	$(call hold_report,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_REPORTS)/4_cts_hold_buffers.txt)
 
 flow-grt: flow-cts
-	$(STAMP) $(FLOW_STAMPS)/grt $(FLOW_RESULTS)/5_1_grt.odb "$(SETTINGS)" $(GRT_INPUTS) -- \
+	+$(STAMP) $(FLOW_STAMPS)/grt $(FLOW_RESULTS)/5_1_grt.odb "$(SETTINGS)" $(GRT_INPUTS) -- \
 	  $(BACK_ORFS) do-5_1_grt
 	$(call hold_report,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_REPORTS)/5_1_grt_hold_buffers.txt)
 
@@ -85,11 +85,11 @@ flow-route: flow-grt
 	  echo "flow-route: global route overflow $$overflow, $$left edges left after repair, detailed route not started" >&2; \
 	  exit 1; \
 	fi
-	$(STAMP) $(FLOW_STAMPS)/route $(FLOW_RESULTS)/5_route.odb "$(SETTINGS)" $(ROUTE_INPUTS) -- \
+	+$(STAMP) $(FLOW_STAMPS)/route $(FLOW_RESULTS)/5_route.odb "$(SETTINGS)" $(ROUTE_INPUTS) -- \
 	  $(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 flow-final: flow-route
-	$(STAMP) $(FLOW_STAMPS)/final $(FLOW_RESULTS)/6_final.gds "$(SETTINGS)" $(FINAL_INPUTS) -- \
+	+$(STAMP) $(FLOW_STAMPS)/final $(FLOW_RESULTS)/6_final.gds "$(SETTINGS)" $(FINAL_INPUTS) -- \
 	  $(BACK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------
@@ -135,17 +135,17 @@ ECO_SIGNOFF   = cd $(AGG_ROOT) && signoff run signoff/agg.toml
 
 .PHONY: flow-eco1 flow-eco2 flow-eco do-flow-eco
 flow-eco1: flow-final
-	$(STAMP) $(FLOW_STAMPS)/eco1 $(WORK_HOME)/results/asap7/agg/$(ECO1_VARIANT)/6_final.gds \
+	+$(STAMP) $(FLOW_STAMPS)/eco1 $(WORK_HOME)/results/asap7/agg/$(ECO1_VARIANT)/6_final.gds \
 	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_HOLD_PS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/final -- \
 	  $(MAKE) -f $(AGG_ROOT)/flow/back.mk do-flow-eco ECO_FROM=$(FLOW_VARIANT) ECO_TO=$(ECO1_VARIANT)
 
 flow-eco2: flow-eco1
-	$(STAMP) $(FLOW_STAMPS)/eco2 $(WORK_HOME)/results/asap7/agg/$(ECO2_VARIANT)/6_final.gds \
+	+$(STAMP) $(FLOW_STAMPS)/eco2 $(WORK_HOME)/results/asap7/agg/$(ECO2_VARIANT)/6_final.gds \
 	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_HOLD_PS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/eco1 -- \
 	  $(MAKE) -f $(AGG_ROOT)/flow/back.mk do-flow-eco ECO_FROM=$(ECO1_VARIANT) ECO_TO=$(ECO2_VARIANT)
 
 flow-eco: flow-eco2
-	$(STAMP) $(FLOW_STAMPS)/eco $(ECO_RESULTS)/6_final.gds \
+	+$(STAMP) $(FLOW_STAMPS)/eco $(ECO_RESULTS)/6_final.gds \
 	  "$(SETTINGS) $(ECO_SLACK_PS) $(ECO_HOLD_PS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE)" $(ECO_INPUTS) $(FLOW_STAMPS)/eco2 -- \
 	  $(MAKE) -f $(AGG_ROOT)/flow/back.mk do-flow-eco ECO_FROM=$(ECO2_VARIANT) ECO_TO=$(ECO_VARIANT)
 
