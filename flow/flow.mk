@@ -33,6 +33,7 @@ FLOW_SDC         ?= $(AGG_ROOT)/constraints/g1100/agg_func.sdc
 GRADE_INPUTS      = $(FLOW_CONFIG)
 GRADE_BACK_INPUTS = $(FLOW_CONFIG) $(FLOW_BACK_CONFIG)
 GRADE_CTS_INPUTS  = $(AGG_ROOT)/flow/g1100/cts_balance.tcl
+GRADE_GRT_INPUTS  = $(AGG_ROOT)/flow/g1100/grt_pre.tcl $(AGG_ROOT)/flow/g1100/select_tree.tcl
 endif
 FLOW_CONFIG      ?= $(AGG_ROOT)/flow/config.mk
 FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/config_back.mk

@@ -31,3 +31,13 @@ export AGG_BRANCH_SLEW_PS       = 50
 # which left them up to 73 ps after the mean and launching the lanes'
 # last stage (s2 to sum_out) 54 ps short before repair.
 export AGG_GATE_DELAYS_PS       =
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# The egress select's repeater chains are rebuilt as a tree before global
+# route. In run 013 detailed route joined their 38 to 48 loads with 43 to
+# 64% more driver-to-load resistance than global route's estimate, and the
+# class lost 38.1 ps after global route (runs/013_egress_select.rst).
+export PRE_GLOBAL_ROUTE_TCL = $(G1100_ROOT)/flow/g1100/grt_pre.tcl
