@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import struct
 import sys
 from pathlib import Path
 
@@ -13,6 +14,13 @@ STAGES = [
     "base/3_3_place_gp.odb", "base/3_4_place_resized.odb", "base/3_5_place_dp.odb",
     "base/4_1_cts.odb", "base/5_1_grt.odb", "base/5_2_route.odb", "base/6_1_fill.odb",
     "base_eco1/6_1_fill.odb", "base_eco2/6_1_fill.odb", "base_eco/6_1_fill.odb",
+]
+
+# Layout, netlist and parasitics, compared by content: GDS and SPEF carry
+# the date they were written, which is left out of their digest.
+CONTENT = [
+    "base/6_final.def", "base/6_final.v", "base/6_final.gds", "base/6_final.spef",
+    "base_eco/6_final.def", "base_eco/6_final.v", "base_eco/6_final.gds", "base_eco/6_final.spef",
 ]
 
 VIEWS = [
@@ -30,11 +38,45 @@ def digest(path):
     return sha.hexdigest()[:20]
 
 
-def row(name, first, second):
+def gds_digest(path):
+    sha = hashlib.sha1()
+    data = path.read_bytes()
+    offset = 0
+    while offset + 4 <= len(data):
+        length, record = struct.unpack(">HH", data[offset:offset + 4])
+        if length < 4:
+            break
+        chunk = data[offset:offset + length]
+        # BGNLIB and BGNSTR hold dates only
+        if record in (0x0102, 0x0502):
+            chunk = chunk[:4] + bytes(length - 4)
+        sha.update(chunk)
+        offset += length
+    return sha.hexdigest()[:20]
+
+
+def spef_digest(path):
+    sha = hashlib.sha1()
+    with open(path, "rb") as stream:
+        for line in stream:
+            if not line.startswith(b"*DATE"):
+                sha.update(line)
+    return sha.hexdigest()[:20]
+
+
+def content_digest(path):
+    if path.suffix == ".gds":
+        return gds_digest(path)
+    if path.suffix == ".spef":
+        return spef_digest(path)
+    return digest(path)
+
+
+def row(name, first, second, measure=digest):
     if not first.exists() or not second.exists():
         where = "both" if not first.exists() and not second.exists() else "first" if not first.exists() else "second"
         return name, "-", "-", f"missing in {where}"
-    left, right = digest(first), digest(second)
+    left, right = measure(first), measure(second)
     return name, left, right, "equal" if left == right else "DIFFERENT"
 
 
@@ -48,12 +90,24 @@ def main():
     for stage in STAGES:
         rows.append(row(stage, args.first / "flow/results/asap7/agg" / stage,
                         args.second / "flow/results/asap7/agg" / stage))
+    for result in CONTENT:
+        rows.append(row(result, args.first / "flow/results/asap7/agg" / result,
+                        args.second / "flow/results/asap7/agg" / result, content_digest))
+    for view in ("agg_top.gds", "agg_top.v", "agg_top_physical.v", "agg_top_slow.spef"):
+        rows.append(row(f"handoff/{view}", args.first / "handoff" / view,
+                        args.second / "handoff" / view, content_digest))
     for view in VIEWS:
         rows.append(row(f"handoff/{view}", args.first / "handoff" / view, args.second / "handoff" / view))
 
     width = max(len(name) for name, *_ in rows)
     for name, left, right, verdict in rows:
         print(f"{name:<{width}}  {left:<20}  {right:<20}  {verdict}")
+
+    databases = rows[:len(STAGES)]
+    contents = rows[len(STAGES):]
+    for label, group in (("stage databases", databases), ("layout, netlists, parasitics and views", contents)):
+        equal = sum(verdict == "equal" for *_, verdict in group)
+        print(f"compare_runs: {label}: {equal} of {len(group)} equal")
 
     differing = [name for name, _, _, verdict in rows if verdict != "equal"]
     if differing:
