@@ -724,6 +724,54 @@ names the tool versions, the binaries' checksums, the host's processor and the t
 Whether detailed routing and the later stages repeat is shown by comparing two full clean runs of
 one commit (runs 013 and 014).
 
+Runs 013 and 014, two clean clones of 595453e at 8 threads, wrote equal databases through the
+clock tree (``4_1_cts`` f359a89e31d5e8154e39) and different global route databases
+(442a7ac27f758e18d329 and a06a32e4a6d1612e45bd), with equal stage logs, DEF and netlist. The 946
+bytes that differ are pin access data that no cell uses when the stage ends: two access patterns
+of ``INVx2_ASAP7_75t_L`` pin ``A`` stored in the opposite order, and 18 access points of the block
+whose lists of instance pins are exchanged. They belong to instance classes that tree buffers and
+dummy loads held only while the leaf repair had moved them off their sites.
+
+Six runs of the stage from run 013's tree database show a second difference that is live. The
+table gives each run's database and the access point chosen for the clock and output pins of
+``u_array.g_lane[7].u_lane.s2_shift[1]``, whose neighbour the stock ``repair_timing`` replaces
+with two buffers.
+
+=======================  ========  =====================  =========  ==========
+Run                      Threads   ``5_1_grt`` SHA-1      Pin y      Stage time
+=======================  ========  =====================  =========  ==========
+013, 014                 8         two different          81         9 to 11 min
+A, B                     4         two different          81, 45     13 to 15 min
+C, D (database after     4         two different, D       45, 81     \-
+each command)                      equal to run 013
+E, F (pin access on      4         two different, F       81, 81     27 min
+one thread)                        equal to run 013
+I, J (as E and F, unused 4         two different          81, 45     27 to 28 min
+patterns removed)
+=======================  ========  =====================  =========  ==========
+
+The copies that wrote a database after each command were equal through pin access, the first
+global route, the design repair and its incremental route, and first differed after the stock
+``repair_timing``. Its incremental route reruns pin access on the cells that the repair moves or
+adds and on their neighbours, and it chose either of two access points for that register. Every
+run gave the same figures (setup +38.5 ps at SS, hold +3.7 ps at FF, 1,835 hold buffers, overflow
+0) and the same stage log. Running pin access on one thread (E, F, I, J) did not make the choice
+repeat, and it doubled the stage's time. Removing the unused patterns before the database is
+written (I, J) makes the first difference vanish in under 2 s, so that every database takes one
+of two forms, set by that one register. No setting was found that makes the choice repeat, and
+its cause inside the router was not found.
+
+The global route stage therefore does not repeat bit for bit, and the detailed route and fill
+databases inherit its bytes. The ECO's route clears every access pattern before it routes
+(``flow/scripts/eco_route.tcl``), so from the first ECO round on the databases no longer carry
+them. Runs 013 and 014 chose the same access point, and their ECO databases are equal, the
+signed-off ``base_eco/6_final.odb`` (779b84ffd8b90c9a230e) among them, as are the routed DEF,
+netlists, GDS (apart from the dates it carries) and SPEF (apart from its date line) of every
+stage. A rebuild that makes the other choice for that register can route differently, and then
+reproduces the block within sign-off's ``record`` figures and not bit for bit. ``make
+compare-runs`` compares both the databases and the layout, netlists, parasitics and views by
+content. Runs A to J are scratch runs of the stage and are not in the run table.
+
 9. Speed grade agg_1g1: timing budget
 =====================================
 

@@ -23,8 +23,10 @@ CONTENT = [
     "base_eco/6_final.def", "base_eco/6_final.v", "base_eco/6_final.gds", "base_eco/6_final.spef",
 ]
 
+# The manifest is left out: it holds the checksums of the dated GDS and
+# SPEF, so it differs between any two builds.
 VIEWS = [
-    "agg_func.sdc", "agg_shift.sdc", "agg_top_scan_chains.txt", "MANIFEST.sha256",
+    "agg_func.sdc", "agg_shift.sdc", "agg_top_scan_chains.txt",
     "agg_top_ss.lib", "agg_top_tt.lib", "agg_top_ff.lib",
     "agg_top_ss_early.lib", "agg_top_tt_early.lib", "agg_top_ff_early.lib",
 ]
