@@ -737,18 +737,15 @@ table gives each run's database and the access point chosen for the clock and ou
 ``u_array.g_lane[7].u_lane.s2_shift[1]``, whose neighbour the stock ``repair_timing`` replaces
 with two buffers.
 
-=======================  ========  =====================  =========  ==========
-Run                      Threads   ``5_1_grt`` SHA-1      Pin y      Stage time
-=======================  ========  =====================  =========  ==========
-013, 014                 8         two different          81         9 to 11 min
-A, B                     4         two different          81, 45     13 to 15 min
-C, D (database after     4         two different, D       45, 81     \-
-each command)                      equal to run 013
-E, F (pin access on      4         two different, F       81, 81     27 min
-one thread)                        equal to run 013
-I, J (as E and F, unused 4         two different          81, 45     27 to 28 min
-patterns removed)
-=======================  ========  =====================  =========  ==========
+========  =======  ==================  ======  =========  ====================================
+Run       Threads  ``5_1_grt`` SHA-1   Pin y   Stage      Setting
+========  =======  ==================  ======  =========  ====================================
+013, 014  8        two different       81      9-11 min   the flow's
+A, B      4        two different       81, 45  13-15 min  the flow's
+C, D      4        D equal to run 013  45, 81  \-         a database written after each command
+E, F      4        F equal to run 013  81, 81  27 min     pin access on one thread
+I, J      4        two different       81, 45  27-28 min  as E and F, unused patterns removed
+========  =======  ==================  ======  =========  ====================================
 
 The copies that wrote a database after each command were equal through pin access, the first
 global route, the design repair and its incremental route, and first differed after the stock

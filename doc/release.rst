@@ -1,18 +1,125 @@
 .. ==================================================================
-.. release.rst : release 1.0 of the push aggregator block
+.. release.rst : releases of the push aggregator block
 .. ==================================================================
 
 ==================================
-Push aggregator release 1.0
+Push aggregator releases
 ==================================
 
-1. Release
-==========
+Each release of ``agg_top`` is named by its commit. Release 1.1 replaces
+release 1.0, whose notes stay below as history.
+
+1. Release 1.1
+==============
+
+Release 1.1 hands ``agg_top`` at 1.0 GHz to the NIC top, **signed off**.
+It is commit 6177b1d, and its views and figures come from run 014
+(``runs/014_release_rebuild.rst``), a clean ``make signoff NUM_CORES=8``
+of that commit, which gave **SIGNOFF PASS** with 31 checks, ``rebuilt``
+among them, every own check and the hand-off check. ``signoff run
+signoff/agg.toml --release`` on the same database gave **SIGNOFF PASS**
+as well, 31 checks under the release bars. The commit's stage inputs
+equal those of run 013 (595453e), whose committed views run 014 rebuilt.
+The repository holds no tag, so the release is named by its commit here
+and in the README.
+
+1.1 Views
+---------
+
+The small views in ``handoff/`` are run 013's, committed at b69cd72, and
+run 014 rebuilt each of them byte for byte. The large views are built by
+``make handoff-views``. GDS and SPEF carry the date they were written, so
+their SHA-256 below is run 014's own. Every other file's checksum is that
+of any rebuild that repeats run 014.
+
+=============================  ================================================================
+View                           SHA-256 (run 014)
+=============================  ================================================================
+``agg_top.gds``                c70a08639b8afce97733f6e941a231ff5da30bf79453db042e67ee44c277f3d3
+``agg_top.v``                  3587fa135f614c5281b01453653fb2dd9944bf2704ab837cc02ac7145470c732
+``agg_top_physical.v``         586fd72c16c61b404ab5eccbe8e0616933027cf6e55a10f6af7ce5fa0a42999b
+``agg_top_slow.spef``          6bb65b7af80f6e886a231d1c8db548df31eb6db2ed1e41895ce7a0dfb0ff47a3
+``agg_top_fast.spef``          6bb65b7af80f6e886a231d1c8db548df31eb6db2ed1e41895ce7a0dfb0ff47a3
+``agg_top.lef``                f9551cc9204a8c4152841c14ac83fefc8a906875a2544b6685d1c2a4f870553c
+``agg_top_ss.lib``             57182fc6f01ace0d97c229e952f1f2d38de3a8ac7e89df6f7d8329267365800a
+``agg_top_ss_early.lib``       f19b1082fccfaf851ef93d07aa77d0c9e2a2ceab6d737e518d224b6969a1cd1f
+``agg_top_tt.lib``             84679aea2aefcbfdf7c352215b9609aca5eea7401995ff406b91ac01f1ae37f8
+``agg_top_tt_early.lib``       0f6fb8c68ddffa2803711e37c40e995f441f3efd65afde39b6b4fb3c3a6b30c8
+``agg_top_ff.lib``             519f3e1aea1a47f8ab534b89af476a3dbf793d46b133555429d6683a8f85c7c4
+``agg_top_ff_early.lib``       ddbe430827302f508b4b24f6dcb4e1ef274a333fd56a32d799732008d354fe0a
+``agg_func.sdc``               010f944efca8c00073cf868a6204900724cd71eada2bdab1103ddb2cb89693d6
+``agg_shift.sdc``              56a62af7997fa3dd857e181a97416223a09414386c9ac0241cea2a8eae0267d7
+``agg_top_scan_chains.txt``    4bc7309e858d61aeea2acd3be5bdb69f71ce54af1c3708c1acfaca485bcf9561
+=============================  ================================================================
+
+The Liberty models read back within 0.45 ps of the block's own timing at
+SS, TT and FF. The SRAMs have a typical view only, so every SRAM arc is
+an estimate. The integration notes are ``doc/integration.rst``, and the
+RC, stage margin and cell tables in ``doc/`` are generated from run 013,
+whose figures run 014 repeats.
+
+1.2 Changes since release 1.0
+-----------------------------
+
+The table lists what changed in the block and its flow between release
+1.0 (run 010) and release 1.1.
+
+============================  ==========================================================
+Change                        Effect
+============================  ==========================================================
+Hold repair and slew repair   Hold under +5 ps at any corner and pin slew within 5% of
+in every ECO round            its limit are repaired (b320606). Release 1.0's hold miss
+                              (-0.6 ps) and pin slew miss (549 ps) are closed.
+M5 and M7 capacitance         x1.090 and x1.100, the signal wire weighted by routed
+                              length (b320606). Correlation -4.6% and +1.0%, against
+                              +9.0% and +9.6% before.
+Global route repairs on one   The leaf and timing repairs inside the incremental route
+thread                        and the ECO's repairs run on one thread (595453e), so
+                              their new cells no longer follow the threads' order.
+Clock and hold closure in     The ECO removes SRAM clock delay buffers where SRAM inputs
+the ECO                       miss hold (87a1948) and gives a late port register a clock
+                              leaf of its own (6959056). Clock slew is 47.7 ps (62.9 ps
+                              in release 1.0), and no hold buffer sits on a cone that
+                              ends at an SRAM input (release 1.0: four, by the older
+                              count of chains that end at a macro pin).
+Stage margin table            Placement +90 ps and the tree +35 ps, set from runs 011 and
+                              012 (b923192, e821c53); run 014 meets every figure.
+============================  ==========================================================
+
+1.3 Margins that stay thin
+--------------------------
+
+The figures below pass and are the closest to their limits, from run 014.
+
+================================  ==============  ======  ================================================
+Figure                            Run 014         Limit   Note
+================================  ==============  ======  ================================================
+setup at SS                       +14.9 ps        0       replicator-to-egress ``select_data``; detailed
+                                                          route lost 23.7 ps on it against global route
+global route to sign-off WNS      23.6 ps         30 ps   the same path
+port skew at SS                   41.9 ps         50 ps   rests on the ECO's leaf copies of the port
+                                                          registers' clock, since the tree stage does not
+                                                          repair branch-net slew
+worst pin slew                    291.7 ps        320 ps  repaired by the ECO above 95% of the limit
+hold at FF                        +5.0 ps         0       the ECO's hold margin
+================================  ==============  ======  ================================================
+
+A rebuild is not guaranteed to give these views byte for byte. Inside
+global route, the router's incremental pin access can choose another
+access point for one register, which runs 013 and 014 did not (doc/plan.rst
+section 8.4). A rebuild that does can route differently and reproduces
+the block within sign-off's ``record`` figures.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands ``agg_top`` to the NIC top as the starting point for
 its integration, with the technology set-up, the cell list, the RC and
 margin tables and the block's views. The block is **not signed off**:
-the release carries the open items of section 4, and a later release
+the release carries the open items of section 2.4, and a later release
 replaces it once they are closed. Release 1.0 is commit 7cb3d05, which
 added these notes. The repository holds no tag for it, so the release is
 named by that commit.
@@ -25,8 +132,8 @@ input of those stages has changed up to commit 7cb3d05, so ``make
 signoff`` there runs the same stages on the same inputs. How far such a
 rebuild repeats the database is given in doc/plan.rst section 8.4.
 
-2. Sign-off
-===========
+2.2 Sign-off
+------------
 
 ``signoff run signoff/agg.toml`` on run 010's ECO database gave SIGNOFF
 FAIL with 24 checks passed, before the views were committed. With the
@@ -35,10 +142,10 @@ views committed, ``signoff run --record`` wrote run 010's figures to
 electrical open). ``signoff run --release`` on the same database then
 gave **SIGNOFF FAIL** with 28 checks passed, ``record`` and ``rebuilt``
 among them: under the release bars the three open checks fail. They are
-the items of section 4.
+the items of section 2.4.
 
-3. Views
-========
+2.3 Views
+---------
 
 The small views are committed in ``handoff/``, and sign-off's
 ``rebuilt`` check compares them with the build. The large views stay in
@@ -76,8 +183,8 @@ and how to run it for another block), the cell list is
 margin table ``doc/stage_margins.rst``, each generated from run 010 by
 ``make tables``. The integration notes are ``doc/integration.rst``.
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 The items below are open at the release, each in ``signoff/pending``
 with its reason.

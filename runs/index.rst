@@ -16,7 +16,9 @@ sign-off after the ECO of commit 7f9b49c; for 011b, from sign-off on run
 011's database after a fourth ECO round with the scripts of a0364d9,
 SIGNOFF PASS; for run 012, a clean clone, from sign-off after the ECO of
 b22f7c6, SIGNOFF PASS; for run 013, a clean clone of 595453e, from
-sign-off after its ECO, SIGNOFF PASS with its views committed). Hold is the worst hold slack over the corners. Area is the standard-cell
+sign-off after its ECO, SIGNOFF PASS with its views committed; for run
+014, a clean clone of 6177b1d, from its own ``make signoff``, SIGNOFF
+PASS). Hold is the worst hold slack over the corners. Area is the standard-cell
 area in um2, macros left out. A dash marks a figure that the stage does
 not give.
 
@@ -37,6 +39,7 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 011b  2026-12-26  a0364d9    sign-off    +16.6   0          +5.1    0         0      7,849   011_closure.rst
 012   2026-12-26  b22f7c6    sign-off    +40.9   0          +3.1    0         0      7,842   012_clean_signoff.rst
 013   2026-12-27  595453e    sign-off    +14.9   0          +5.0    0         0      7,808   013_repeatable_flow.rst
+014   2026-12-27  6177b1d    sign-off    +14.9   0          +5.0    0         0      7,808   014_release_rebuild.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 
 Runs of the 1.1 GHz grade (flow variant ``g1100``, ``clk`` at 0.909 ns)

@@ -11,7 +11,8 @@ ten SRAM macros and about 50,000 standard cells.
 ![routed block, run 013](runs/013_routed.png)
 
 The picture is the signed-off layout: run 013's routed block after its
-third ECO round (runs/013_repeatable_flow.rst).
+third ECO round (runs/013_repeatable_flow.rst). Run 014, release 1.1,
+rebuilt the same database byte for byte.
 
 ## Status
 
@@ -19,92 +20,92 @@ The RTL is frozen at commit 65a84e5. The outline is fixed: die 154.008 x
 228.690 um (35,220 um2), core 149.688 x 224.370 um (1.50:1), 54.0% starting
 utilisation (doc/plan.rst, section 6.4).
 
-**Signed off: SIGNOFF PASS** on run 013 (runs/013_repeatable_flow.rst),
-30 checks passed in both modes, and every one of the project's own
-checks and the hand-off check pass on it. Run 013 is one `make signoff
-NUM_CORES=8` from a clean clone of commit 595453e, 00:15 to 04:44 UTC on
-2026-12-27, with no file changed and no stage run by hand. That command
-failed only `rebuilt` and `record`, since its views and setup figure
-moved from run 012's. The views were committed (b69cd72), and `signoff
-run --record` on the same database then gave SIGNOFF PASS (runs/
-signoff.csv, committed after b69cd72).
+**Release 1.1 is commit 6177b1d, signed off: SIGNOFF PASS.** Run 014
+(runs/014_release_rebuild.rst) is one `make signoff NUM_CORES=8` from a
+clean clone of that commit, 05:42 to 10:43 UTC on 2026-12-27, with no file
+changed and no stage run by hand. It gave SIGNOFF PASS with 31 checks in
+both modes, `rebuilt` among them, every one of the project's own checks
+and the hand-off check. `signoff run --release` on the same database gave
+**SIGNOFF PASS** as well, 31 checks under the release bars.
+doc/release.rst gives the release's views and checksums. The repository
+holds no tags, so releases are named by commit.
 
-**Open: release 1.1.** The release needs a second clean `make signoff`
-of the release commit (run 014) that gives run 013's stage checksums and
-views, with `rebuilt`, every own check and the hand-off check passing,
-and `signoff run --release` passing on it; then `v1.1` is tagged. It has
-not been run. A clean clone of c9fd23c had failed `rebuilt` and
-`rc_correlation` because the flow did not repeat: on this machine runs
-of the same inputs repeat bit for bit through the clock tree, but the
-global route did not, since the leaf and timing repairs inside its
-incremental route stored new objects in thread order (doc/plan.rst,
-section 8.4). Commit 595453e runs them, and the ECO's, on one thread;
-two global routes from one tree database then wrote equal databases,
-and a detailed route from one of them repeated run 012's first
-iteration line for line. Whether detailed route and the ECO repeat bit
-for bit is what run 014 shows. `make compare-runs OTHER=path` compares
-two builds.
+Run 014 repeated run 013 (commit 595453e, same stage inputs): the
+signed-off database, the routed DEF, netlists, GDS and SPEF, and every
+committed view are equal, and every sign-off figure is the same. The
+global route, detailed route and fill databases differ in their bytes:
+the router's incremental pin access stores unused access patterns in no
+fixed order, and in two of six scratch runs of global route from one
+tree database it chose another access point for one register. No
+setting was found that makes that choice repeat (doc/plan.rst, section
+8.4). A rebuild therefore gives release 1.1's views when it makes run
+014's choice, and otherwise a block within sign-off's `record` figures,
+not bit for bit.
 
-Margins on run 013: setup +14.9 ps at SS (run 012: +40.9), on the
-replicator-to-egress select, which lost 23.7 ps from global route to the
-routed block, so global route now reads 23.6 ps more than sign-off
-against a limit of 30 ps; hold +5.0 ps at FF (the ECO now repairs under
-+5 ps); port skew 41.9 ps against 50; the worst pin slew 291.7 ps
-against 320 (the ECO now repairs within 5% of the limit); M5 and M7
-capacitance within -4.6% and +1.0% after re-centring on run 012's
-medians (commit b320606).
+Margins that stay thin, from run 014: setup +14.9 ps at SS on the
+replicator-to-egress select, which lost 23.7 ps from global route to
+the routed block, so global route reads 23.6 ps more than sign-off
+against a limit of 30 ps, and that loss exceeds the 21 ps that the stage
+margin table's global route figure allows for; port skew 41.9 ps against
+50, resting on the ECO's leaf copies because the tree stage does not
+repair branch-net slew; worst pin slew 291.7 ps against 320.
 
-A hold buffer now counts as at an SRAM input when any combinational path
-from it reaches an SRAM input pin, where the flow's report and `make
-hold-buffers` used to take only a buffer whose chain drives a macro pin.
-By that count run 013 has none, but run 012, signed off before it, has
-16 on bank 1's upper SRAM (runs/g101_first_pass.rst, section 3).
-`make signoff` now fails on any.
+The 1.1 GHz grade (flow variant `g1100`, doc/plan.rst section 9) is not
+signed off. Runs g101 to g103 reach global route at 0.909 ns: +38.0 ps of
+setup and +5.0 ps of hold in g103, with 1,224 hold buffers (g101: 3,828)
+after the grade's own tree balancing, and the egress select's repeater
+chains rebuilt as trees. Detailed route, the ECO, sign-off
+(`signoff/agg_1g1.toml`, `make signoff FLOW_VARIANT=g1100`), the grade's
+own RC values and stage table, and its views are still to come. No reset
+flop copy was built near the egress edge, since a copy of the reset
+synchronizer's last stage breaks the crossing rule; the balanced tree
+puts `m_axis_tvalid` at 309.2 ps against 379 ps at global route. The
+1.0 GHz block's stage inputs are unchanged by the grade's files (`make
+-n` against run 014's build reads every stage through global route as
+kept).
 
-Weaknesses found and not yet treated: the port skew of the reset flops
-still rests on the ECO's leaf copy, because branch-net slew is not
-repaired in the tree stage; and run 013 lost 23.7 ps from global route
-to the routed block, more than the 21 ps that the stage margin table's
-global route figure (+31 ps) allows for. The table and the flow are
-left as they are until release 1.1, so that run 014 rebuilds run 013
-from the same inputs.
+A hold buffer counts as at an SRAM input when any combinational path from
+it reaches an SRAM input pin (`make hold-buffers`, an own check of `make
+signoff`, and flow reports after the tree and global route). Run 014 has
+none; run 012, signed off before it, has 16. The count also holds the
+block's budget of 3,500.
 
-The 1.1 GHz grade (flow variant `g1100`, doc/plan.rst section 9) has its
-timing budget and a first build through global route (run g101:
-+38.3 ps at 0.909 ns, but 3,828 hold buffers against 3,500, from skew
-between units); it is not signed off and has no sign-off configuration
-yet.
+Flow items: `make -n` prints each stage's decision and builds nothing;
+two makes in one checkout build the platform once. A comment edit in a
+settings file still reruns every stage that reads it, since a stamp
+hashes whole files and a change of the hash would rerun every stage of
+release 1.1.
 
 The table gives each target of the specification against the figure
-measured, with the run and commit that produced it. Run 013's figures are
-from sign-off on its third ECO round's database (commit 595453e), judged
-with its views committed (b69cd72).
+measured, with the run and commit that produced it. Run 014's figures are
+from its own `make signoff` on the third ECO round's database (commit
+6177b1d), and every one of them equals run 013's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 013 |
-| Testbench | every run passes | 16 of 16 items | sign-off `bench`, run 013 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 013 |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 013 |
-| Function of the layout | equal to the RTL | equal (`equiv`, `rtl`, `structure`, 24 of 24 `gatesim` runs); scan shift on 16 chains | run 013, 595453e |
-| Cell count | about 50,000 | 39,529 at synthesis, 54,944 placed cells in the final database | run 013, 595453e |
-| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +14.9 ps (run 012: +40.9) | run 013, 595453e |
-| Hold, every corner | >= 0 at sign-off | +5.0 ps at FF, +20.4 ps at SS | run 013, 595453e |
-| Hold buffers | 3,500 budgeted, none at an SRAM input | 1,976 (1,954 functional, 22 shift), none on a path into an SRAM input | run 013, 595453e |
-| Clock slew | 60 ps at TT | 47.7 ps | run 013, 595453e |
-| Port skew | 50 ps | 41.9 ps at SS, 36.6 at TT, 33.7 at FF | run 013, 595453e |
-| Pin slew | 320 ps | 291.7 ps at SS, 273.8 ps at FF | run 013, 595453e |
-| Routing and DRC | clean | clean | run 013, 595453e |
-| Static IR drop | 2.5% on VDD and VSS (2.3% aimed) | 1.219% on VDD, 1.182% on VSS | run 013, 595453e |
-| Power | measured by sign-off | 73.80 mW on the workload | run 013, 595453e |
-| LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 013, 595453e |
-| Stage margins | flow/stage_margins.tsv | placement +95.1 ps against +90, tree +44.6 against +35, global route +38.5 against +31, detailed route +14.8 against +10 | run 013, 595453e |
-| SLVT share | at most 32% of instances | 4.8% | run 013 |
+| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 014 |
+| Testbench | every run passes | 16 of 16 items | sign-off `bench`, run 014 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 014 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 014 |
+| Function of the layout | equal to the RTL | equal (`equiv`, `rtl`, `structure`, 24 of 24 `gatesim` runs); scan shift on 16 chains | run 014, 6177b1d |
+| Cell count | about 50,000 | 39,529 at synthesis, 54,944 placed cells in the final database | run 014, 6177b1d |
+| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +14.9 ps (run 012: +40.9) | run 014, 6177b1d |
+| Hold, every corner | >= 0 at sign-off | +5.0 ps at FF, +20.4 ps at SS | run 014, 6177b1d |
+| Hold buffers | 3,500 budgeted, none at an SRAM input | 1,976 (1,954 functional, 22 shift), none on a cone that ends at an SRAM input | run 014, 6177b1d |
+| Clock slew | 60 ps at TT | 47.7 ps | run 014, 6177b1d |
+| Port skew | 50 ps | 41.9 ps at SS, 36.6 at TT, 33.7 at FF | run 014, 6177b1d |
+| Pin slew | 320 ps | 291.7 ps at SS, 273.8 ps at FF | run 014, 6177b1d |
+| Routing and DRC | clean | clean | run 014, 6177b1d |
+| Static IR drop | 2.5% on VDD and VSS (2.3% aimed) | 1.219% on VDD, 1.182% on VSS | run 014, 6177b1d |
+| Power | measured by sign-off | 73.80 mW on the workload | run 014, 6177b1d |
+| LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 014, 6177b1d |
+| Stage margins | flow/stage_margins.tsv | placement +95.1 ps against +90, tree +44.6 against +35, global route +38.5 against +31, detailed route +14.8 against +10 | run 014, 6177b1d |
+| SLVT share | at most 32% of instances | 4.8% | run 014 |
 | Starting utilisation | 54% | 54.0% | run 003 |
 | Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
-| RC correlation | within 10% median, M2 to M7 | R within 3.2%, C within 4.6% (M5) | run 013 |
-| WNS at global route against sign-off | within 30 ps | +38.5 ps against +14.9 ps (23.6 ps) | run 013 |
-| Hand-off views | read back within a few ps | Liberty within 0.45 ps at SS, TT and FF; `rebuilt` passes | run 013, 595453e |
+| RC correlation | within 10% median, M2 to M7 | R within 3.2%, C within 4.6% (M5) | run 014 |
+| WNS at global route against sign-off | within 30 ps | +38.5 ps against +14.9 ps (23.6 ps) | run 014 |
+| Hand-off views | read back within a few ps | Liberty within 0.45 ps at SS, TT and FF; `rebuilt` passes | run 014, 6177b1d |
 
 `signoff/pending` is empty: nothing is open against a target.
 
@@ -144,9 +145,14 @@ scan check, `signoff run --early` on the placed database, and `make
 check-faults`, which shows each of the project's own checks failing on a bad
 input and on a missing one (`tests/faults`). `.ci/run` calls it. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
 the project's own checks (`FLOW_VARIANT=NAME` judges another flow variant,
-with the report in `build/signoff/agg-NAME`); `make model` runs the Murphi
-models. `make tables RUN=name COMMIT=sha` writes `doc/rc_table.rst`,
+with the report in `build/signoff/agg-NAME`; `FLOW_VARIANT=g1100` judges
+the 1.1 GHz grade with `signoff/agg_1g1.toml`, its report in
+`build/signoff/agg_1g1`); `make model` runs the Murphi models. `make
+compare-runs OTHER=path` compares this build's stage databases, layout,
+netlists, parasitics and views with another build's, and `make -n
+signoff` says which stages would run. `make tables RUN=name COMMIT=sha` writes `doc/rc_table.rst`,
 `doc/stage_margins.rst` and `doc/cell_list.rst` from that run's build folder
-(`TABLES_BUILD`, default `build`). The committed tables are from run 013.
+(`TABLES_BUILD`, default `build`). The committed tables are from run 013,
+whose figures run 014 repeats.
 `make handoff` builds the views for the NIC top from the final database into
 `build/handoff` and reads them back (handoff/README.rst).
