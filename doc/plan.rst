@@ -732,7 +732,7 @@ of ``INVx2_ASAP7_75t_L`` pin ``A`` stored in the opposite order, and 18 access p
 whose lists of instance pins are exchanged. They belong to instance classes that tree buffers and
 dummy loads held only while the leaf repair had moved them off their sites.
 
-Six runs of the stage from run 013's tree database show a second difference that is live. The
+Eight runs of the stage from run 013's tree database show a second difference that is live. The
 table gives each run's database and the access point chosen for the clock and output pins of
 ``u_array.g_lane[7].u_lane.s2_shift[1]``, whose neighbour the stock ``repair_timing`` replaces
 with two buffers.

@@ -73,7 +73,7 @@ and memory: the global route report gives +38.5 ps at SS and +3.7 ps of
 hold at FF, and detailed route went from 17,549 to 0 violations in the
 same eight iterations, line for line. The 946 bytes of the global route
 database that differ are unused pin access patterns, whose order the
-router's incremental pin access does not keep. Six scratch runs of that
+router's incremental pin access does not keep. Eight scratch runs of that
 stage from run 013's tree database showed a live difference as well, one
 register's access point, that no setting made repeat (doc/plan.rst
 section 8.4). The ECO's route clears the patterns, and from its first
@@ -141,6 +141,6 @@ UTC, gave **SIGNOFF PASS** as well, 31 checks under the release bars. No
 
 - The global route, detailed route and fill databases are not equal in
   their bytes (section 1). The signed-off database and every view are.
-- A rebuild that makes the other access point choice (two of six scratch
+- A rebuild that makes the other access point choice (three of eight scratch
   runs at 4 threads) has not been carried to sign-off, so how far its
   block would differ is not measured.

@@ -35,7 +35,7 @@ signed-off database, the routed DEF, netlists, GDS and SPEF, and every
 committed view are equal, and every sign-off figure is the same. The
 global route, detailed route and fill databases differ in their bytes:
 the router's incremental pin access stores unused access patterns in no
-fixed order, and in two of six scratch runs of global route from one
+fixed order, and in three of eight scratch runs of global route from one
 tree database it chose another access point for one register. No
 setting was found that makes that choice repeat (doc/plan.rst, section
 8.4). A rebuild therefore gives release 1.1's views when it makes run
