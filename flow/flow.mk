@@ -32,17 +32,24 @@ SDC_SOURCES      ?= $(wildcard $(AGG_ROOT)/constraints/g1100/*.sdc) $(AGG_ROOT)/
 FLOW_SDC         ?= $(AGG_ROOT)/constraints/g1100/agg_func.sdc
 GRADE_INPUTS      = $(FLOW_CONFIG)
 GRADE_BACK_INPUTS = $(FLOW_CONFIG) $(FLOW_BACK_CONFIG)
-GRADE_CTS_INPUTS  = $(AGG_ROOT)/flow/g1100/cts_balance.tcl
-GRADE_GRT_INPUTS  = $(AGG_ROOT)/flow/g1100/grt_pre.tcl $(AGG_ROOT)/flow/g1100/select_tree.tcl
+GRADE_CTS_INPUTS  = $(AGG_ROOT)/flow/g1100/cts_balance.tcl $(AGG_ROOT)/flow/g1100/class_margin.tcl
+GRADE_GRT_INPUTS  = $(AGG_ROOT)/flow/g1100/grt_pre.tcl $(AGG_ROOT)/flow/g1100/select_tree.tcl \
+                    $(AGG_ROOT)/flow/g1100/class_margin.tcl
+# Layer parasitics calibrated on the grade's own routed run
+# (flow/g1100/layer_rc.tsv). The platform's config.mk names setRC.tcl, so
+# the grade's file goes on ORFS's command line.
+FLOW_RC          ?= $(FLOW_PLATFORM)/setRC_g1100.tcl
+GRADE_ORFS_ARGS   = SET_RC_TCL=$(FLOW_RC)
 endif
 FLOW_CONFIG      ?= $(AGG_ROOT)/flow/config.mk
 FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/config_back.mk
+FLOW_RC          ?= $(FLOW_PLATFORM)/setRC.tcl
 
 # ORFS runs from the project's root, where the SDC finds its shared part.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(FLOW_CONFIG) \
             WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-            NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+            NUM_CORES=$(NUM_CORES) $(FLOW_ARGS) $(GRADE_ORFS_ARGS)
 
 # The platform assigns DONT_USE_CELLS itself, so the bar on DFFHQx4 (no
 # scan twin) goes on the command line, added to the platform's list.
@@ -60,7 +67,7 @@ SETTINGS      = $(FLOW_VARIANT) $(NUM_CORES) $(FLOW_ARGS) $(FLOW_DONT_USE_ALL)
 
 RTL_FILES       = $(sort $(wildcard $(AGG_ROOT)/rtl/*.sv))
 SDC_SOURCES    ?= $(wildcard $(AGG_ROOT)/constraints/*.sdc)
-PLATFORM_FILES  = $(FLOW_PLATFORM)/config.mk $(FLOW_PLATFORM)/setRC.tcl \
+PLATFORM_FILES  = $(FLOW_PLATFORM)/config.mk $(FLOW_RC) \
                   $(FLOW_PLATFORM)/openRoad/make_tracks.tcl $(FLOW_PLATFORM)/m7_reservation.tcl
 SYNTH_INPUTS    = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(RTL_FILES) $(PLATFORM_FILES) \
                   $(SDC_SOURCES) $(FLOW_EXTRA_INPUTS)
@@ -126,7 +133,7 @@ SLOW_LIBS = $(shell env -C $(AGG_ROOT) $(ORFS_MAKE) print-SLOW_LIB_FILES | sed -
 
 flow-triage: flow-place
 	$(OPENROAD_PY) $(FLOW_SCRIPTS)/triage.py --odb $(FLOW_RESULTS)/3_place.odb \
-	  --sdc $(FLOW_RESULTS)/3_place.sdc --rc $(FLOW_PLATFORM)/setRC.tcl --lib $(SLOW_LIBS) \
+	  --sdc $(FLOW_RESULTS)/3_place.sdc --rc $(FLOW_RC) --lib $(SLOW_LIBS) \
 	  | tee $(WORK_HOME)/triage_$(FLOW_VARIANT).txt
 
 FLOW_SDC ?= $(AGG_ROOT)/constraints/agg_func.sdc
@@ -136,7 +143,7 @@ flow-check: flow-place
 	  --config $(AGG_ROOT)/flow/config.mk --outline $(FLOW_OBJECTS)/outline.mk \
 	  --reservation $(FLOW_PLATFORM)/m7_reservation.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
 	cd $(AGG_ROOT) && CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
-	  CHECK_LIBS="$(SLOW_LIBS)" CHECK_RC=$(FLOW_PLATFORM)/setRC.tcl \
+	  CHECK_LIBS="$(SLOW_LIBS)" CHECK_RC=$(FLOW_RC) \
 	  nice -n 10 openroad -no_splash -exit -threads $(NUM_CORES) $(FLOW_SCRIPTS)/check_flow.tcl \
 	  2>&1 | tee $(FLOW_LOGS)/check_flow.log
 

@@ -15,6 +15,12 @@ CHECKS_REPORTS  = $(CHECKS_FLOW)/reports/asap7/agg/$(CHECKS_VARIANT)
 CHECKS_LOGS     = $(CHECKS_FLOW)/logs/asap7/agg/$(CHECKS_VARIANT)
 CHECKS_OBJECTS  = $(CHECKS_FLOW)/objects/asap7/agg/$(CHECKS_VARIANT)
 
+# Speed grade g1100 has its own layer RC and stage margin tables.
+CHECKS_GRADE    = $(if $(filter g1100 g1100_%,$(CHECKS_VARIANT)),g1100)
+CHECKS_SET_RC   = $(CHECKS_PLATFORM)/setRC$(if $(CHECKS_GRADE),_$(CHECKS_GRADE)).tcl
+CHECKS_LAYER_RC = flow/$(or $(CHECKS_GRADE),tech)/layer_rc.tsv
+CHECKS_MARGINS  = flow/$(if $(CHECKS_GRADE),$(CHECKS_GRADE)/)stage_margins.tsv
+
 CHECKS_PLACED   = $(CHECKS_RESULTS)/3_place.odb
 CHECKS_FINAL    = $(CHECKS_RESULTS)/6_final.odb
 CHECKS_NETLIST  = $(CHECKS_RESULTS)/1_2_yosys.v
@@ -59,11 +65,11 @@ own-checks:
 	$(call own_check,reset_xsim,$(CHECKS_PYTHON) scripts/reset_xsim.py --netlist $(CHECKS_NETLIST) \
 	  --work $(CHECKS_WORK)/final/reset)
 	$(call own_check,rc_correlation,$(CHECKS_PYTHON) scripts/rc_correlation.py --odb $(CHECKS_FINAL) \
-	  --rules $(CHECKS_PLATFORM)/rcx_patterns.rules --set-rc $(CHECKS_PLATFORM)/setRC.tcl \
+	  --rules $(CHECKS_PLATFORM)/rcx_patterns.rules --set-rc $(CHECKS_SET_RC) --layer-rc $(CHECKS_LAYER_RC) \
 	  --work $(CHECKS_WORK)/final/rc)
 	$(call own_check,wns_correlation,$(CHECKS_PYTHON) scripts/wns_correlation.py \
 	  --reports $(CHECKS_REPORTS) --logs $(CHECKS_LOGS) --signoff $(CHECKS_SIGNOFF))
-	$(call own_check,stage_margins,$(CHECKS_PYTHON) scripts/check_stage_margins.py \
+	$(call own_check,stage_margins,$(CHECKS_PYTHON) scripts/check_stage_margins.py --table $(CHECKS_MARGINS) \
 	  --reports $(CHECKS_REPORTS) --logs $(CHECKS_LOGS))
 	$(call own_check,slvt_share,env CHECK_ODB=$(CHECKS_FINAL) $(CHECKS_OPENROAD) scripts/check_slvt.tcl)
 	$(call own_check,m7_reservation,$(CHECKS_OPENROAD) -python scripts/check_m7_reservation.py $(CHECKS_FINAL))

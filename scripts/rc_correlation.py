@@ -77,6 +77,54 @@ def read_spef(path):
     return nets
 
 
+def routed_lengths(lengths_table):
+    """Length (um) or via count of each net on each layer, and the nets
+    under a non-default rule, from rc_extract.py's table."""
+    routed = defaultdict(dict)
+    nondefault = set()
+    for line in Path(lengths_table).read_text().splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) != 4:
+            fail(f"unparsed line in {lengths_table}: {line[:80]}")
+        net, layer, amount, ndr = fields
+        net = net.replace("\\", "")
+        routed[net][layer] = float(amount)
+        if ndr == "1":
+            nondefault.add(net)
+    if not routed:
+        fail(f"no routed net in {lengths_table}")
+    return routed, nondefault
+
+
+def layer_ratios(figures, via_figures, extracted, lengths_table, spef, args):
+    """Extracted over estimated R and C of each net, by layer."""
+    routed, nondefault = routed_lengths(lengths_table)
+    # Each net against the flow's own estimate from its routed lengths and
+    # vias, credited to the layer that holds most of its length
+    ratios = {layer: ([], []) for layer in LAYERS}
+    for net, amounts in routed.items():
+        wires = {layer: length for layer, length in amounts.items() if layer.startswith("M")}
+        if not wires or net in nondefault:
+            continue
+        total = sum(wires.values())
+        layer, length = max(wires.items(), key=lambda item: item[1])
+        if layer not in ratios or total < args.min_length_um or length < args.share * total:
+            continue
+        if net not in extracted:
+            fail(f"net {net} is routed but has no parasitics in {spef}")
+        unknown = [name for name in amounts if name not in figures and name not in via_figures]
+        if unknown:
+            fail(f"net {net} uses {', '.join(unknown)}, which {args.layer_rc} does not give")
+        estimate_resistance = sum(figures[name][0] * amount for name, amount in wires.items()) + sum(
+            via_figures[name] * count for name, count in amounts.items() if name.startswith("V"))
+        estimate_capacitance = sum(figures[name][1] * amount for name, amount in wires.items())
+        resistance, capacitance = extracted[net]
+        ratios[layer][0].append(resistance / estimate_resistance)
+        ratios[layer][1].append(capacitance / estimate_capacitance)
+
+    return ratios
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the flow's layer RC with OpenRCX on a routed block.")
     parser.add_argument("--odb", required=True)
@@ -110,37 +158,8 @@ def main():
     run(["nice", "-n", "10", "openroad", "-no_splash", "-exit", "-threads", "4", "-python",
          str(Path(__file__).resolve().parent / "rc_extract.py")], work / "extract.log", args.timeout)
     extracted = read_spef(spef)
-    routed = defaultdict(dict)
-    nondefault = set()
-    for line in lengths_table.read_text().splitlines()[1:]:
-        net, layer, amount, ndr = line.split("\t")
-        net = net.replace("\\", "")
-        routed[net][layer] = float(amount)
-        if ndr == "1":
-            nondefault.add(net)
 
-    # Each net against the flow's own estimate from its routed lengths and
-    # vias, credited to the layer that holds most of its length
-    ratios = {layer: ([], []) for layer in LAYERS}
-    for net, amounts in routed.items():
-        wires = {layer: length for layer, length in amounts.items() if layer.startswith("M")}
-        if not wires or net in nondefault:
-            continue
-        total = sum(wires.values())
-        layer, length = max(wires.items(), key=lambda item: item[1])
-        if layer not in ratios or total < args.min_length_um or length < args.share * total:
-            continue
-        if net not in extracted:
-            fail(f"net {net} is routed but has no parasitics in {spef}")
-        unknown = [name for name in amounts if name not in figures and name not in via_figures]
-        if unknown:
-            fail(f"net {net} uses {', '.join(unknown)}, which {args.layer_rc} does not give")
-        estimate_resistance = sum(figures[name][0] * amount for name, amount in wires.items()) + sum(
-            via_figures[name] * count for name, count in amounts.items() if name.startswith("V"))
-        estimate_capacitance = sum(figures[name][1] * amount for name, amount in wires.items())
-        resistance, capacitance = extracted[net]
-        ratios[layer][0].append(resistance / estimate_resistance)
-        ratios[layer][1].append(capacitance / estimate_capacitance)
+    ratios = layer_ratios(figures, via_figures, extracted, lengths_table, spef, args)
 
     print(f"{'layer':6s} {'nets':>6s} {'R flow':>10s} {'R rcx':>10s} {'R err':>7s} "
           f"{'C flow':>9s} {'C rcx':>9s} {'C err':>7s}   (kohm/um, fF/um, median)")

@@ -9,6 +9,7 @@ PLATFORM_DIGEST    := $(PLATFORM_BUILD)/inputs.sha256
 PLATFORM_INPUTS    := flow/tech/setup_platform.py \
                       flow/tech/cell_list.tsv \
                       flow/tech/layer_rc.tsv \
+                      flow/g1100/layer_rc.tsv \
                       flow/tech/m7_reservation.tcl \
                       flow/tech/vt_share.tcl
 

@@ -146,11 +146,16 @@ def dont_use(kit):
 
 
 # Layer parasitics
-def set_rc():
+# A speed grade calibrated on its own routed run has a table of its own,
+# written as setRC_GRADE.tcl beside the block's setRC.tcl.
+GRADE_RC = {"g1100": HERE.parent / "g1100" / "layer_rc.tsv"}
+
+
+def set_rc(table=HERE / "layer_rc.tsv"):
     lines = [f"# {STAMP}", ""]
-    rows = read_table(HERE / "layer_rc.tsv")
-    if rows[-1]["kind"] != "wire" or rows[-2]["kind"] != "wire":
-        fail("layer_rc.tsv must end with the signal and clock wire rows, which read the layer values")
+    rows = read_table(table)
+    if len(rows) < 2 or rows[-1]["kind"] != "wire" or rows[-2]["kind"] != "wire":
+        fail(f"{table.name} must end with the signal and clock wire rows, which read the layer values")
     for row in rows:
         name, kind = row["name"], row["kind"]
         resistance, capacitance = row["resistance"], row["capacitance"]
@@ -165,7 +170,7 @@ def set_rc():
         elif kind == "wire":
             words = f"set_wire_rc -{name} -resistance {resistance} -capacitance {capacitance}"
         else:
-            fail(f"layer_rc.tsv:{row['line']}: kind '{kind}' is not layer, via or wire")
+            fail(f"{table.name}:{row['line']}: kind '{kind}' is not layer, via or wire")
         lines.append(words)
     return "\n".join(lines) + "\n"
 
@@ -253,6 +258,10 @@ def main():
     (staging / "dont_use.txt").write_text("\n".join(patterns) + "\n")
     (staging / "config.mk").write_text(config((kit / "config.mk").read_text()))
     (staging / "setRC.tcl").write_text(set_rc())
+    for grade, table in GRADE_RC.items():
+        if not table.is_file():
+            fail(f"no layer RC table {table} for speed grade {grade}")
+        (staging / f"setRC_{grade}.tcl").write_text(set_rc(table))
     tracks = make_tracks((kit / "openRoad" / "make_tracks.tcl").read_text(), args.m7_phase)
     (staging / "openRoad" / "make_tracks.tcl").write_text(tracks)
     (staging / "m7_reservation.tcl").write_text(reservation(args.m7_phase))
