@@ -32,6 +32,15 @@ export AGG_BRANCH_SLEW_PS       = 50
 # last stage (s2 to sum_out) 54 ps short before repair.
 export AGG_GATE_DELAYS_PS       =
 
+# Repair at the tree and at global route sees the tracker-to-row-buffer
+# capture registers with 30 ps more setup uncertainty than the SDC's 30
+# (flow/g1100/class_margin.tcl). Run g104 lost up to 44.6 ps on that class
+# from global route to the routed block, against a gain on the median
+# endpoint. Their hold uncertainty stays the SDC's 8 ps.
+export AGG_CLASS_MARGIN_PINS          = u_multicast.u_row_buffer.stage_word*/CLK
+export AGG_CLASS_SETUP_UNCERTAINTY_PS = 60
+export AGG_CLASS_HOLD_UNCERTAINTY_PS  = 8
+
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------

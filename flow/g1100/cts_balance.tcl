@@ -5,6 +5,7 @@
 set block_scripts [file normalize [file join [file dirname [info script]] .. scripts]]
 source [file join $block_scripts back_figures.tcl]
 source [file join $block_scripts clock_leaf_repair.tcl]
+source [file join [file dirname [info script]] class_margin.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

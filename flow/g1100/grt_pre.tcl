@@ -7,3 +7,6 @@ source [file join [file dirname [info script]] .. scripts grt_pre.tcl]
 
 # Egress select repeater tree
 source [file join [file dirname [info script]] select_tree.tcl]
+
+# Tracker-to-row-buffer margin in repair
+source [file join [file dirname [info script]] class_margin.tcl]
