@@ -24,6 +24,15 @@ name = "shift"
 sdc  = ["constraints/agg_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The bench runs clk at the period it is given, so the workload gives
+# the activity at 0.909 ns.
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
