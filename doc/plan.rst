@@ -1019,3 +1019,19 @@ included, so the swap-only figures above understate what the flow's repair gives
 put 3,828 hold buffers in by global route, over the block's 3,500, with the registers' clock
 arrivals spread over 169.5 ps at SS. The grade's open work is therefore hold and the tree
 (G3) rather than setup.
+
+9.5 Routed block
+----------------
+
+The grade's first routed run (g104, ``runs/g104_routed.rst``) signed setup off at +20.8 ps
+and hold at +5.0 ps after the ECO, with port skew at 21.4 ps and 1,417 hold buffers. From
+global route to the routed block the median endpoint gained 13.6 ps, but the
+tracker-to-row-buffer paths lost up to 44.6 ps. They run through x1 gates on 25 to 45 um of
+M3 in the channel beside the SRAM columns, where OpenRCX reads 15 to 21% more capacitance
+than the estimate. Repair at the tree and at global route therefore gives the capture
+registers of that class 30 ps more setup uncertainty than the SDC (``AGG_CLASS_*`` in
+``flow/g1100/config_back.mk``). The uncertainty is removed after each repair, so reports
+and sign-off are not affected. The grade also builds with its own layer RC
+(``flow/g1100/layer_rc.tsv``), calibrated on that run's routed block. Its stage margin
+table (``flow/g1100/stage_margins.tsv``) asks for +66, +31, +31 and +10 ps at placement, tree,
+global route and the routed block.

@@ -51,5 +51,6 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 g101  2026-12-27  a9fdebc    global rt.  +38.3   0          +5.0    0         \-     \-      g101_first_pass.rst
 g102  2026-12-27  1b935f5    global rt.  +38.0   0          +5.0    0         \-     \-      g102_tree_balance.rst
 g103  2026-12-27  67371ca    global rt.  +38.0   0          +5.0    0         \-     \-      g103_select_tree.rst
+g104  2026-12-27  93f6ce6    sign-off    +20.8   0          +5.0    0         0      7,846   g104_routed.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 

@@ -51,18 +51,27 @@ margin table's global route figure allows for; port skew 41.9 ps against
 repair branch-net slew; worst pin slew 291.7 ps against 320.
 
 The 1.1 GHz grade (flow variant `g1100`, doc/plan.rst section 9) is not
-signed off. Runs g101 to g103 reach global route at 0.909 ns: +38.0 ps of
-setup and +5.0 ps of hold in g103, with 1,224 hold buffers (g101: 3,828)
-after the grade's own tree balancing, and the egress select's repeater
-chains rebuilt as trees. Detailed route, the ECO, sign-off
-(`signoff/agg_1g1.toml`, `make signoff FLOW_VARIANT=g1100`), the grade's
-own RC values and stage table, and its views are still to come. No reset
-flop copy was built near the egress edge, since a copy of the reset
-synchronizer's last stage breaks the crossing rule; the balanced tree
-puts `m_axis_tvalid` at 309.2 ps against 379 ps at global route. The
-1.0 GHz block's stage inputs are unchanged by the grade's files (`make
--n` against run 014's build reads every stage through global route as
-kept).
+signed off. Run g104 (runs/g104_routed.rst, commit 93f6ce6) is its first
+routed block and first `make signoff FLOW_VARIANT=g1100`. Sign-off gave
+SIGNOFF FAIL with 27 checks passed. Setup is +20.8 ps at SS after the
+ECO, hold +5.0 ps at FF, port skew 21.4 ps against 45.45 with no ECO leaf
+copy, and 1,417 hold buffers with none at an SRAM input. DRC, LVS and
+equivalence are clean. The four failed checks were `power` and `ir`,
+because the workload ran at 1 ns (the grade's configuration now passes
+0.909 ns, and both then passed on the same database, at 81.44 mW and a
+drop of 1.387% on VDD), `rebuilt`,
+because no grade views are committed yet, and `record`, because the grade
+has no row yet. Before the ECO, the routed block read -3.7 ps against
+the grade's own stage margin table (10 ps): the tracker-to-row-buffer
+paths lost up to 44.6 ps after global route. The next run (g105, from
+commit e510b4a) repairs that class with 30 ps more margin at the tree and
+global route, and builds with the grade's own layer RC, calibrated on
+run g104. Its figures are not in yet.
+No reset flop copy was built near the egress edge, since a copy of the
+reset synchronizer's last stage breaks the crossing rule; the balanced
+tree alone gives `m_axis_tvalid` +68.0 ps at sign-off. The 1.0 GHz
+block's stage inputs are unchanged by the grade's files (`make -n`
+against run 014's build reads every stage as kept at e510b4a).
 
 A hold buffer counts as at an SRAM input when any combinational path from
 it reaches an SRAM input pin (`make hold-buffers`, an own check of `make
