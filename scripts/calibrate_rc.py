@@ -11,25 +11,9 @@ from types import SimpleNamespace
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from doc_tables import read_tsv  # noqa: E402
 from netlist import fail  # noqa: E402
 from rc_correlation import LAYERS, layer_ratios, layer_table, read_spef, routed_lengths  # noqa: E402
-
-
-def table_rows(path):
-    rows, header = [], None
-    for line in Path(path).read_text().splitlines():
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if header is None:
-            header = fields
-            continue
-        if len(fields) != len(header):
-            fail(f"unparsed line in {path}: {line[:80]}")
-        rows.append(fields)
-    if header != ["name", "kind", "resistance", "capacitance", "source", "run", "commit"]:
-        fail(f"unexpected header in {path}: {header}")
-    return rows
 
 
 def main():
@@ -103,7 +87,11 @@ def main():
         "#",
         "name\tkind\tresistance\tcapacitance\tsource\trun\tcommit",
     ]
-    for name, kind, resistance, capacitance, source, run, commit in table_rows(args.table):
+    columns = ["name", "kind", "resistance", "capacitance", "source", "run", "commit"]
+    for row in read_tsv(args.table, "layer RC table"):
+        if list(row)[:-1] != columns:
+            fail(f"{args.table}: columns {list(row)[:-1]}, expected {columns}")
+        name, kind, resistance, capacitance, source, run, commit = (row[column] for column in columns)
         if kind == "layer" and name in scaled:
             resistance, capacitance = f"{scaled[name][0]:.5E}", f"{scaled[name][1]:.5E}"
             source, run, commit = "rcx", args.run, args.commit
