@@ -120,7 +120,7 @@ reason = "the reset synchronizers are on no chain, so shift keeps their structur
 # Power
 # ------------------------------------------------------------------
 
-# Corner and macro power come from the limits. The supply sources on the
-# M9 straps are added once the grid's strap positions are fixed.
+# Corner and macro power come from the limits. No power.sources are
+# given, so the drop is judged with each supply fed over its M9 pin shapes.
 [power]
 mode = "func"
