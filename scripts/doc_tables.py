@@ -95,3 +95,17 @@ def simple_table(headers, rows, wrap=None):
 def write(path, lines):
     Path(path).write_text("\n".join(lines).rstrip("\n") + "\n")
     print(f"wrote {path}")
+
+
+# The make command that regenerates a table, as printed in its header
+def make_command(run, commit, variant="base"):
+    command = f"make tables RUN={run} COMMIT={commit}"
+    return command if variant == "base" else f"{command} FLOW_VARIANT={variant}"
+
+
+# A table of a flow variant says so in its title
+def variant_title(text, variant="base"):
+    if variant == "base":
+        return text
+    head, _, tail = text.partition(", ")
+    return f"{head} of grade {variant}, {tail}" if tail else f"{text}, grade {variant}"
