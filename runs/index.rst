@@ -52,5 +52,6 @@ g101  2026-12-27  a9fdebc    global rt.  +38.3   0          +5.0    0         \-
 g102  2026-12-27  1b935f5    global rt.  +38.0   0          +5.0    0         \-     \-      g102_tree_balance.rst
 g103  2026-12-27  67371ca    global rt.  +38.0   0          +5.0    0         \-     \-      g103_select_tree.rst
 g104  2026-12-27  93f6ce6    sign-off    +20.8   0          +5.0    0         0      7,846   g104_routed.rst
+g105  2026-12-27  19d05e3    sign-off    +34.5   0          +5.0    0         0      7,847   g105_routed.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 
