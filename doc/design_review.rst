@@ -126,36 +126,37 @@ column.
 =====  ========  ===============================================  ================================================  ===================================================
 Id     Severity  Failing case                                     Fix                                               Covered by
 =====  ========  ===============================================  ================================================  ===================================================
-G1     high      Run 012's stages read +1, -48, -52 and -50 ps    About 90 ps gained at global route, so that the   Plan section 9 on run 012's databases: +1.4,
-                 at 0.909 ns, and global route to routed has      grade's own stage margin table holds, not only    -47.9, -51.8 and -50.1 ps. Runs g101 to g104
-                 lost up to 21 ps, so a budget of the 50 ps       sign-off                                          reach +38.0 to +38.3 ps at global route with 6.3%
-                 that sign-off lacks fails the grade's own                                                          SLVT. Run g104 signs setup off at +20.8 ps, but
-                 stage table.                                                                                       its routed block reads -3.7 ps before the ECO
-                                                                                                                    against the grade's table (10 ps), all on the
-                                                                                                                    tracker-to-row-buffer paths. Open: the next run
-                                                                                                                    with that class's repair margin
-G2     high      ``m_axis_tvalid`` is gated by the reset flop on  A reset flop near the egress edge, clocked        Runs g102 and g103 at global route: 310.1 and
-                 the south edge, 23 ps over the egress budget     within about 20 ps of the mean at SS by the       309.2 ps against 379 ps from the balanced tree,
-                 at 0.909 ns, and the port skew limit tightens    tree itself                                       reset flops 23.9 and 22.6 ps after the mean. No
-                 to 45.5 ps.                                                                                        copy was built, since a copy of the synchronizer's
-                                                                                                                    last stage breaks the crossing rule. Run g104
-                                                                                                                    signed off: ``m_axis_tvalid`` +68.0 ps, port skew
-                                                                                                                    21.4 ps at SS, no leaf copy planned by the ECO
-G3     medium    Cutting the trunk gains no setup under           The gain taken below the split points (spread,    Run g102: spread 80.5 ps at SS (g101: 169.5),
-                 reconvergence pessimism removal and can leave    branch slew), the grade's insertion published     unit means within 10.4 ps, SRAMs 27.7 to 48.4 ps
-                 no tree level early enough for SRAM hold.        at each corner, an SRAM clock level kept about    ahead at FF, 935 hold buffers at the tree and
-                                                                  35 ps ahead                                       none at an SRAM input by the cone count (g101:
-                                                                                                                    112). Run g104: 1,417 hold buffers signed off,
-                                                                                                                    none at an SRAM input, mean insertion 442.5,
-                                                                                                                    335.0 and 273.8 ps at SS, TT and FF. Open: the
-                                                                                                                    insertion table from the final run
-G4     high      Grade settings in the shared platform or         Every grade setting behind ``g1100``              ``make -n`` against run 014's build reads
-                 scripts change what the 1.0 GHz block reads,     (``flow/g1100``, ``constraints/g1100``); at the   synthesis to global route as kept at 93bf9a5
-                 so it no longer rebuilds to its views.           tag the block's stage inputs equal release 1.1's  and 67371ca, and every stage to the last ECO
-                                                                                                                    round at e510b4a, whose set-up writes the
-                                                                                                                    block's platform files byte for byte as before.
-                                                                                                                    Open: the stamps compared at release 1.2
-G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; the grade builds the frozen
-                 re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       RTL of 65a84e5
+G1     high      Run 012's stages read +1, -48, -52 and -50 ps    About 90 ps gained at global route, so that the   Plan section 9 on run 012's databases: +1.4, -47.9,
+                 at 0.909 ns, and global route to routed has      grade's own stage margin table holds, not only    -51.8 and -50.1 ps. Run g104's routed block read
+                 lost up to 21 ps, so a budget of the 50 ps       sign-off                                          -3.7 ps before the ECO against the grade's table
+                 that sign-off lacks fails the grade's own                                                          (10 ps), on the tracker-to-row-buffer paths. Run
+                 stage table.                                                                                       g105, with that class's repair margin and the
+                                                                                                                    grade's own layer RC, meets the table at every
+                                                                                                                    stage (+70.8, +36.6, +38.0 and +34.4 ps) and signs
+                                                                                                                    off at +34.5 ps with SIGNOFF PASS
+G2     high      ``m_axis_tvalid`` is gated by the reset flop on  A reset flop near the egress edge, clocked        Runs g102 and g103 at global route: 310.1 and 309.2
+                 the south edge, 23 ps over the egress budget     within about 20 ps of the mean at SS by the       ps against 379 ps from the balanced tree, reset
+                 at 0.909 ns, and the port skew limit tightens    tree itself                                       flops 23.9 and 22.6 ps after the mean. No copy was
+                 to 45.5 ps.                                                                                        built, since a copy of the synchronizer's last
+                                                                                                                    stage breaks the crossing rule. Signed off from the
+                                                                                                                    tree alone: ``m_axis_tvalid`` +68.0 ps in run g104
+                                                                                                                    and +67.3 ps in run g105, port skew 21.4 and 22.1
+                                                                                                                    ps at SS, no leaf copy planned by either ECO
+G3     medium    Cutting the trunk gains no setup under           The gain taken below the split points (spread,    Run g102: spread 80.5 ps at SS (g101: 169.5), unit
+                 reconvergence pessimism removal and can leave    branch slew), the grade's insertion published     means within 10.4 ps, SRAMs 27.7 to 48.4 ps ahead
+                 no tree level early enough for SRAM hold.        at each corner, an SRAM clock level kept about    at FF, 935 hold buffers at the tree and none at an
+                                                                  35 ps ahead                                       SRAM input by the cone count (g101: 112). Run g105:
+                                                                                                                    1,409 hold buffers signed off, none at an SRAM
+                                                                                                                    input; its insertion at SS, TT and FF is published
+                                                                                                                    in doc/integration.rst section 9 (mean 443.2, 335.5
+                                                                                                                    and 274.1 ps)
+G4     high      Grade settings in the shared platform or         Every grade setting behind ``g1100``              ``make -n`` against run 014's build reads synthesis
+                 scripts change what the 1.0 GHz block reads,     (``flow/g1100``, ``constraints/g1100``); at the   to global route as kept at 93bf9a5 and 67371ca, and
+                 so it no longer rebuilds to its views.           tag the block's stage inputs equal release 1.1's  every stage to the last ECO round at e510b4a and
+                                                                                                                    fde3773 (run g105's record), whose set-up writes
+                                                                                                                    the block's platform files byte for byte as before.
+                                                                                                                    Open: the stamps compared at the release 1.2 commit
+G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g105 build the
+                 re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       frozen RTL of 65a84e5
                                                                   locked testbench unchanged
 =====  ========  ===============================================  ================================================  ===================================================

@@ -192,3 +192,60 @@ integrity and crosstalk; timing with the top's own clock jitter beyond the 30 ps
 uncertainty; the SRAMs' internal timing and power beyond their typical-only Liberty views;
 and LVS against a transistor-level netlist: sign-off's LVS traces the metal to the cells' pins,
 and the flow's own LVS does not run as installed.
+
+9. Speed grade agg_1g1 at 1.1 GHz
+=================================
+
+The grade ``agg_1g1`` is the same block, built from the same RTL, outline, pins, power grid and
+M7 reservation, closed with ``clk`` at 0.909 ns (flow variant ``g1100``). Sections 1 and 4 to 8
+hold for it as written. Its views are in ``handoff/g1100`` (``handoff/g1100/README.rst``), and
+its abstract is the block's ``handoff/agg_top.lef``. The figures below are from run g105's
+signed-off layout (commit 19d05e3, runs/g105_routed.rst), on OpenRCX parasitics.
+
+9.1 Port timing
+---------------
+
+The grade's locked limits keep the block's port budgets in ns: 400 ps for the receive parser
+on ``s_axis_*`` and 500 ps for the transmit scheduler on ``m_axis_*``, with the same drivers
+and loads as section 2. At 0.909 ns the block keeps 509 and 409 ps of the period for itself. At
+sign-off the worst output is ``m_axis_tvalid`` at +67.3 ps at SS (+127.1 ps at TT, +159.0 ps
+at FF), and the registers on port paths lie within 22.1, 19.4 and 17.9 ps of the mean arrival
+at SS, TT and FF, against the grade's port skew limit of 45.45 ps (50 ps scaled to the
+period). The ECO's port-leaf step planned no leaf copy for the grade: the tree alone holds them.
+
+9.2 Clocks
+----------
+
+``clk`` is 1.1 GHz (0.909 ns) in mode ``func``. ``tmo_clk``, the shift mode at 200 MHz, the
+uncertainties of 30 ps for setup and 8 ps for hold, and the tick crossing are as in section 3.
+The clock insertion delay from the ``clk`` pin to the grade's registers is given below, from
+the header of ``handoff/g1100/agg_func.sdc``, which the hand-off writes from the signed-off
+layout at each corner.
+
+=========  ======  ===========  ==========  ===========  =========
+Clock      Corner  Minimum      Mean        Maximum      Spread
+=========  ======  ===========  ==========  ===========  =========
+clk        SS      414.1 ps     443.2 ps    513.2 ps     99.1 ps
+clk        TT      314.7 ps     335.5 ps    395.9 ps     81.2 ps
+clk        FF      256.1 ps     274.1 ps    328.5 ps     72.4 ps
+tmo_clk    SS      56.7 ps      56.9 ps     57.1 ps      0.4 ps
+tmo_clk    TT      41.3 ps      41.5 ps     41.7 ps      0.4 ps
+tmo_clk    FF      32.6 ps      32.8 ps     33.0 ps      0.4 ps
+=========  ======  ===========  ==========  ===========  =========
+
+The grade's mean insertion at SS is 34.1 ps below the 1.0 GHz block's (477.3 ps), so a top
+that carries both grades balances its clock to each from that grade's own views. The grade's
+tree is built to keep each SRAM clock ahead of its earliest feeding registers (doc/plan.rst,
+section 9.3.3); hold at FF is met at +5.0 ps with no hold buffer on a cone that ends at an SRAM
+input.
+
+9.3 Power and IR
+----------------
+
+On the workload with ``clk`` at 0.910 ns (the testbench's 1 ps resolution rounds the half
+period of 0.909 ns up), sign-off measured 81.44 mW at SS, of which 60.80 mW is in the SRAMs at
+the locked per-macro figures scaled by 1.1, 4.90 mW in the clock network and 2.03 mW leakage.
+The static drop on the signed-off layout, with each supply fed over its M9 pins, is 1.385% on
+VDD (8.73 mV) and 1.295% on VSS, against 2.5%. The block's 1.0 GHz figures are 73.80 mW and
+1.219%. The top's share of the chip's IR limit (section 6.3) has to be planned on the grade's
+figures where the grade is placed.

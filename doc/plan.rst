@@ -1035,3 +1035,10 @@ and sign-off are not affected. The grade also builds with its own layer RC
 (``flow/g1100/layer_rc.tsv``), calibrated on that run's routed block. Its stage margin
 table (``flow/g1100/stage_margins.tsv``) asks for +66, +31, +31 and +10 ps at placement, tree,
 global route and the routed block.
+
+Run g105 (``runs/g105_routed.rst``), built with both changes, met that table before the ECO:
++70.8, +36.6, +38.0 and +34.4 ps. The tracker-to-row-buffer class reached +70.1 ps at global
+route and lost 9.2 ps to routing, and the routed block's worst path moved to the egress
+select (+34.4 ps, 4.0 ps below global route). One ECO round inserted 188 hold buffers and
+sign-off read +34.5 ps setup at SS, +5.0 ps hold at FF and 1,409 hold buffers, with the layer
+RC within 4.6% and global route 3.5 ps from sign-off.

@@ -50,28 +50,29 @@ margin table's global route figure allows for; port skew 41.9 ps against
 50, resting on the ECO's leaf copies because the tree stage does not
 repair branch-net slew; worst pin slew 291.7 ps against 320.
 
-The 1.1 GHz grade (flow variant `g1100`, doc/plan.rst section 9) is not
-signed off. Run g104 (runs/g104_routed.rst, commit 93f6ce6) is its first
-routed block and first `make signoff FLOW_VARIANT=g1100`. Sign-off gave
-SIGNOFF FAIL with 27 checks passed. Setup is +20.8 ps at SS after the
-ECO, hold +5.0 ps at FF, port skew 21.4 ps against 45.45 with no ECO leaf
-copy, and 1,417 hold buffers with none at an SRAM input. DRC, LVS and
-equivalence are clean. The four failed checks were `power` and `ir`,
-because the workload ran at 1 ns (the grade's configuration now passes
-0.909 ns, and both then passed on the same database, at 81.44 mW and a
-drop of 1.387% on VDD), `rebuilt`,
-because no grade views are committed yet, and `record`, because the grade
-has no row yet. Before the ECO, the routed block read -3.7 ps against
-the grade's own stage margin table (10 ps): the tracker-to-row-buffer
-paths lost up to 44.6 ps after global route. The next run (g105, from
-commit e510b4a) repairs that class with 30 ps more margin at the tree and
-global route, and builds with the grade's own layer RC, calibrated on
-run g104. Its figures are not in yet.
+The 1.1 GHz grade `agg_1g1` (flow variant `g1100`, doc/plan.rst section 9)
+is **signed off, but not yet released**. Run g105 (runs/g105_routed.rst) is
+`make signoff FLOW_VARIANT=g1100 NUM_CORES=8` at commit 19d05e3. Its stages
+from synthesis to global route were built from empty by the same command in
+a scratch build with the same stage inputs, which `make -n` read as kept.
+Before the ECO it met the grade's own stage margin table at every stage
+(+70.8, +36.6, +38.0 and +34.4 ps against 66, 31, 31 and 10). After one ECO
+round, setup is +34.5 ps at SS and hold +5.0 ps at FF, with 1,409 hold
+buffers and none at an SRAM input. Port skew is 22.1 ps against 45.45 with
+no ECO leaf copy, IR drop 1.385%, and 81.44 mW on the workload. The layer
+RC is within 4.6% of OpenRCX, and global route reads 3.5 ps above
+sign-off. `make signoff` gave SIGNOFF FAIL on `rebuilt` and `record` alone,
+since the grade then had no committed views and no record row. With the
+views committed (handoff/g1100, 05ccd6e), `signoff run signoff/agg_1g1.toml
+--record` on the same database gave **SIGNOFF PASS** with 30 checks. Release
+1.2, a clean rebuild of the grade with `--release`, has not been run yet.
 No reset flop copy was built near the egress edge, since a copy of the
 reset synchronizer's last stage breaks the crossing rule; the balanced
-tree alone gives `m_axis_tvalid` +68.0 ps at sign-off. The 1.0 GHz
-block's stage inputs are unchanged by the grade's files (`make -n`
-against run 014's build reads every stage as kept at e510b4a).
+tree alone gives `m_axis_tvalid` +67.3 ps at sign-off. The workload runs
+`clk` at 0.910 ns, since the testbench's 1 ps resolution rounds the half
+period up, so the grade's power is about 0.1% low on its dynamic part. The
+1.0 GHz block's stage inputs are unchanged by the grade's files (`make -n`
+against run 014's build reads every stage as kept at fde3773).
 
 A hold buffer counts as at an SRAM input when any combinational path from
 it reaches an SRAM input pin (`make hold-buffers`, an own check of `make
@@ -86,35 +87,37 @@ hashes whole files and a change of the hash would rerun every stage of
 release 1.1.
 
 The table gives each target of the specification against the figure
-measured, with the run and commit that produced it. Run 014's figures are
+measured, with the run and commit that produced it, and in its last
+column the 1.1 GHz grade's figure from run g105, read by its `signoff run
+--record` (SIGNOFF PASS) and its own checks on the grade's tables. Run 014's figures are
 from its own `make signoff` on the third ECO round's database (commit
 6177b1d), and every one of them equals run 013's.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 014 |
-| Testbench | every run passes | 16 of 16 items | sign-off `bench`, run 014 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 014 |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 014 |
-| Function of the layout | equal to the RTL | equal (`equiv`, `rtl`, `structure`, 24 of 24 `gatesim` runs); scan shift on 16 chains | run 014, 6177b1d |
-| Cell count | about 50,000 | 39,529 at synthesis, 54,944 placed cells in the final database | run 014, 6177b1d |
-| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +14.9 ps (run 012: +40.9) | run 014, 6177b1d |
-| Hold, every corner | >= 0 at sign-off | +5.0 ps at FF, +20.4 ps at SS | run 014, 6177b1d |
-| Hold buffers | 3,500 budgeted, none at an SRAM input | 1,976 (1,954 functional, 22 shift), none on a cone that ends at an SRAM input | run 014, 6177b1d |
-| Clock slew | 60 ps at TT | 47.7 ps | run 014, 6177b1d |
-| Port skew | 50 ps | 41.9 ps at SS, 36.6 at TT, 33.7 at FF | run 014, 6177b1d |
-| Pin slew | 320 ps | 291.7 ps at SS, 273.8 ps at FF | run 014, 6177b1d |
-| Routing and DRC | clean | clean | run 014, 6177b1d |
-| Static IR drop | 2.5% on VDD and VSS (2.3% aimed) | 1.219% on VDD, 1.182% on VSS | run 014, 6177b1d |
-| Power | measured by sign-off | 73.80 mW on the workload | run 014, 6177b1d |
-| LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 014, 6177b1d |
-| Stage margins | flow/stage_margins.tsv | placement +95.1 ps against +90, tree +44.6 against +35, global route +38.5 against +31, detailed route +14.8 against +10 | run 014, 6177b1d |
-| SLVT share | at most 32% of instances | 4.8% | run 014 |
-| Starting utilisation | 54% | 54.0% | run 003 |
-| Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 |
-| RC correlation | within 10% median, M2 to M7 | R within 3.2%, C within 4.6% (M5) | run 014 |
-| WNS at global route against sign-off | within 30 ps | +38.5 ps against +14.9 ps (23.6 ps) | run 014 |
-| Hand-off views | read back within a few ps | Liberty within 0.45 ps at SS, TT and FF; `rebuilt` passes | run 014, 6177b1d |
+| Target | Specification | Measured | Run, commit | 1.1 GHz grade, run g105 at 19d05e3 |
+|---|---|---|---|---|
+| Throughput at `LANES` = 8 | 1000 ingress beats per 1000 cycles | 1000 | sign-off `bench`, run 014 | 1000 |
+| Testbench | every run passes | 16 of 16 items | sign-off `bench`, run 014 | 16 of 16 items |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants`, run 014 | 28 of 30, 19 of 20 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | sign-off `coverage`, run 014 | 100% lines, 99.0% branches |
+| Function of the layout | equal to the RTL | equal (`equiv`, `rtl`, `structure`, 24 of 24 `gatesim` runs); scan shift on 16 chains | run 014, 6177b1d | equal (`equiv`, `rtl`, `structure`, 24 of 24 `gatesim` runs); scan shift on 16 chains |
+| Cell count | about 50,000 | 39,529 at synthesis, 54,944 placed cells in the final database | run 014, 6177b1d | 39,529 at synthesis, 54,961 placed cells |
+| Setup at SS, 1.0 ns | WNS >= 0 at sign-off | +14.9 ps (run 012: +40.9) | run 014, 6177b1d | +34.5 ps at 0.909 ns |
+| Hold, every corner | >= 0 at sign-off | +5.0 ps at FF, +20.4 ps at SS | run 014, 6177b1d | +5.0 ps at FF, +5.0 ps at SS |
+| Hold buffers | 3,500 budgeted, none at an SRAM input | 1,976 (1,954 functional, 22 shift), none on a cone that ends at an SRAM input | run 014, 6177b1d | 1,409 (1,394 functional, 15 shift), none on a cone that ends at an SRAM input |
+| Clock slew | 60 ps at TT | 47.7 ps | run 014, 6177b1d | 44.1 ps |
+| Port skew | 50 ps | 41.9 ps at SS, 36.6 at TT, 33.7 at FF | run 014, 6177b1d | 22.1 ps at SS, 19.4 at TT, 17.9 at FF (limit 45.45 at 0.909 ns) |
+| Pin slew | 320 ps | 291.7 ps at SS, 273.8 ps at FF | run 014, 6177b1d | 276.6 ps at SS, 264.3 ps at FF |
+| Routing and DRC | clean | clean | run 014, 6177b1d | clean |
+| Static IR drop | 2.5% on VDD and VSS (2.3% aimed) | 1.219% on VDD, 1.182% on VSS | run 014, 6177b1d | 1.385% on VDD, 1.295% on VSS |
+| Power | measured by sign-off | 73.80 mW on the workload | run 014, 6177b1d | 81.44 mW on the workload (`clk` at 0.910 ns) |
+| LVS | clean | clean (LVS traces metal to pins; no ASAP7 deck) | run 014, 6177b1d | clean |
+| Stage margins | flow/stage_margins.tsv | placement +95.1 ps against +90, tree +44.6 against +35, global route +38.5 against +31, detailed route +14.8 against +10 | run 014, 6177b1d | flow/g1100/stage_margins.tsv: +70.8 against +66, +36.6 against +31, +38.0 against +31, +34.4 against +10 |
+| SLVT share | at most 32% of instances | 4.8% | run 014 | 6.3% |
+| Starting utilisation | 54% | 54.0% | run 003 | the block's outline |
+| Outline | about 1.5:1 | 1.50:1 (149.7 x 224.4 um core) | run 003, 65a84e5 | the block's outline |
+| RC correlation | within 10% median, M2 to M7 | R within 3.2%, C within 4.6% (M5) | run 014 | R within 1.1%, C within 4.6% (M2), on flow/g1100/layer_rc.tsv |
+| WNS at global route against sign-off | within 30 ps | +38.5 ps against +14.9 ps (23.6 ps) | run 014 | +38.0 ps against +34.5 ps (3.5 ps) |
+| Hand-off views | read back within a few ps | Liberty within 0.45 ps at SS, TT and FF; `rebuilt` passes | run 014, 6177b1d | Liberty within 0.40 ps at SS, TT and FF; `rebuilt` 10 of 10 (handoff/g1100) |
 
 `signoff/pending` is empty: nothing is open against a target.
 
@@ -132,7 +135,7 @@ from its own `make signoff` on the third ECO round's database (commit
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, plan, review table, integration notes, generated RC, stage margin and cell tables |
 | `runs/` | run table, run records, layout pictures |
-| `handoff/` | text views for the NIC top (LEF, Liberty, SDC, scan chains), how they are made |
+| `handoff/` | text views for the NIC top (LEF, Liberty, SDC, scan chains), how they are made; the 1.1 GHz grade's in `handoff/g1100` |
 
 ## Tools
 
