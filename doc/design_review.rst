@@ -152,10 +152,12 @@ G3     medium    Cutting the trunk gains no setup under           The gain taken
                                                                                                                     and 274.1 ps)
 G4     high      Grade settings in the shared platform or         Every grade setting behind ``g1100``              ``make -n`` against run 014's build reads synthesis
                  scripts change what the 1.0 GHz block reads,     (``flow/g1100``, ``constraints/g1100``); at the   to global route as kept at 93bf9a5 and 67371ca, and
-                 so it no longer rebuilds to its views.           tag the block's stage inputs equal release 1.1's  every stage to the last ECO round at e510b4a and
-                                                                                                                    fde3773 (run g105's record), whose set-up writes
-                                                                                                                    the block's platform files byte for byte as before.
-                                                                                                                    Open: the stamps compared at the release 1.2 commit
+                 so it no longer rebuilds to its views.           tag the block's stage inputs equal release 1.1's  every stage to the last ECO round at e510b4a,
+                                                                                                                    fde3773 and 390f800, whose set-up writes the
+                                                                                                                    block's platform files byte for byte as before.
+                                                                                                                    ``signoff run signoff/agg.toml --release`` on run
+                                                                                                                    014's database at 390f800 gave SIGNOFF PASS, 31
+                                                                                                                    checks. Open: release 1.2's clean rebuild
 G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g105 build the
                  re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       frozen RTL of 65a84e5
                                                                   locked testbench unchanged

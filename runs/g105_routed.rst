@@ -83,6 +83,11 @@ same database then gave **SIGNOFF PASS**: 30 checks passed, ``rebuilt``
 ``runs/signoff.csv``). The worst setup at TT and FF starts at the port
 ``m_axis_tready``; at SS it is the egress select.
 
+``signoff run signoff/agg_1g1.toml -D variant=g1100 -D eco=g1100_eco
+--release`` on the same database at commit 390f800, which adds the
+grade's record row, README and review rows, gave **SIGNOFF PASS** with 31
+checks under the release bars, ``record`` among them.
+
 2. The grade's own tables
 =========================
 

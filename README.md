@@ -64,15 +64,25 @@ RC is within 4.6% of OpenRCX, and global route reads 3.5 ps above
 sign-off. `make signoff` gave SIGNOFF FAIL on `rebuilt` and `record` alone,
 since the grade then had no committed views and no record row. With the
 views committed (handoff/g1100, 05ccd6e), `signoff run signoff/agg_1g1.toml
---record` on the same database gave **SIGNOFF PASS** with 30 checks. Release
-1.2, a clean rebuild of the grade with `--release`, has not been run yet.
+--record` on the same database gave **SIGNOFF PASS** with 30 checks, and
+`signoff run --release` on run g105's database at commit 390f800 gave **SIGNOFF PASS** with
+31 checks under the release bars. Release 1.2 is not made yet: it needs a
+clean rebuild of its commit. A clean rebuild of 390f800 (run r12,
+`make signoff FLOW_VARIANT=g1100 NUM_CORES=8` in an empty build folder) was
+stopped in detailed route and has no sign-off result. Its synthesis,
+floorplan, placement and tree databases equal run g105's byte for byte,
+and its global route database differs only in 80 of 17,373 pin access
+points, with instances, nets and route guides equal (scripts/compare_odb.py;
+runs 013 and 014 differed in the same table, doc/plan.rst section 8.4).
 No reset flop copy was built near the egress edge, since a copy of the
 reset synchronizer's last stage breaks the crossing rule; the balanced
 tree alone gives `m_axis_tvalid` +67.3 ps at sign-off. The workload runs
 `clk` at 0.910 ns, since the testbench's 1 ps resolution rounds the half
 period up, so the grade's power is about 0.1% low on its dynamic part. The
-1.0 GHz block's stage inputs are unchanged by the grade's files (`make -n`
-against run 014's build reads every stage as kept at fde3773).
+1.0 GHz block's stage inputs are unchanged by the grade's files: `make -n`
+against run 014's build reads every stage as kept at 390f800, and `signoff
+run signoff/agg.toml --release` on run 014's database at that commit gave
+SIGNOFF PASS with 31 checks, `rebuilt` and `record` among them.
 
 A hold buffer counts as at an SRAM input when any combinational path from
 it reaches an SRAM input pin (`make hold-buffers`, an own check of `make
