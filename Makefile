@@ -81,4 +81,4 @@ signoff: tool-versions handoff-views
 # Stage databases and hand-off views of this build against another run's
 # build folder (OTHER=path); fails unless every one is equal.
 compare-runs:
-	$(PYTHON) scripts/compare_runs.py build $(OTHER)
+	$(PYTHON) scripts/compare_runs.py --variant $(FLOW_VARIANT) build $(OTHER)

@@ -9,18 +9,19 @@ import struct
 import sys
 from pathlib import Path
 
+# Paths below the results folder, with {v} for the flow variant.
 STAGES = [
-    "base/1_synth.odb", "base/2_1_floorplan.odb", "base/2_4_floorplan_pdn.odb",
-    "base/3_3_place_gp.odb", "base/3_4_place_resized.odb", "base/3_5_place_dp.odb",
-    "base/4_1_cts.odb", "base/5_1_grt.odb", "base/5_2_route.odb", "base/6_1_fill.odb",
-    "base_eco1/6_1_fill.odb", "base_eco2/6_1_fill.odb", "base_eco/6_1_fill.odb",
+    "{v}/1_synth.odb", "{v}/2_1_floorplan.odb", "{v}/2_4_floorplan_pdn.odb",
+    "{v}/3_3_place_gp.odb", "{v}/3_4_place_resized.odb", "{v}/3_5_place_dp.odb",
+    "{v}/4_1_cts.odb", "{v}/5_1_grt.odb", "{v}/5_2_route.odb", "{v}/6_1_fill.odb",
+    "{v}_eco1/6_1_fill.odb", "{v}_eco2/6_1_fill.odb", "{v}_eco/6_1_fill.odb",
 ]
 
 # Layout, netlist and parasitics, compared by content: GDS and SPEF carry
 # the date they were written, which is left out of their digest.
 CONTENT = [
-    "base/6_final.def", "base/6_final.v", "base/6_final.gds", "base/6_final.spef",
-    "base_eco/6_final.def", "base_eco/6_final.v", "base_eco/6_final.gds", "base_eco/6_final.spef",
+    "{v}/6_final.def", "{v}/6_final.v", "{v}/6_final.gds", "{v}/6_final.spef",
+    "{v}_eco/6_final.def", "{v}_eco/6_final.v", "{v}_eco/6_final.gds", "{v}_eco/6_final.spef",
 ]
 
 # The manifest is left out: it holds the checksums of the dated GDS and
@@ -86,20 +87,24 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the stage databases and hand-off views of two runs.")
     parser.add_argument("first", type=Path, help="build folder of the first run")
     parser.add_argument("second", type=Path, help="build folder of the second run")
+    parser.add_argument("--variant", default="base",
+                        help="flow variant (FLOW_VARIANT); the grade's views are in handoff_g1100")
     args = parser.parse_args()
 
+    variant = args.variant
+    handoff = "handoff" + ("_g1100" if variant == "g1100" or variant.startswith("g1100_") else "")
+    results = Path("flow/results/asap7/agg")
     rows = []
-    for stage in STAGES:
-        rows.append(row(stage, args.first / "flow/results/asap7/agg" / stage,
-                        args.second / "flow/results/asap7/agg" / stage))
-    for result in CONTENT:
-        rows.append(row(result, args.first / "flow/results/asap7/agg" / result,
-                        args.second / "flow/results/asap7/agg" / result, content_digest))
+    for stage in (name.format(v=variant) for name in STAGES):
+        rows.append(row(stage, args.first / results / stage, args.second / results / stage))
+    for result in (name.format(v=variant) for name in CONTENT):
+        rows.append(row(result, args.first / results / result, args.second / results / result,
+                        content_digest))
     for view in ("agg_top.gds", "agg_top.v", "agg_top_physical.v", "agg_top_slow.spef"):
-        rows.append(row(f"handoff/{view}", args.first / "handoff" / view,
-                        args.second / "handoff" / view, content_digest))
+        rows.append(row(f"{handoff}/{view}", args.first / handoff / view,
+                        args.second / handoff / view, content_digest))
     for view in VIEWS:
-        rows.append(row(f"handoff/{view}", args.first / "handoff" / view, args.second / "handoff" / view))
+        rows.append(row(f"{handoff}/{view}", args.first / handoff / view, args.second / handoff / view))
 
     width = max(len(name) for name, *_ in rows)
     for name, left, right, verdict in rows:
