@@ -37,6 +37,26 @@ set body [open $output.body]
 set constraints [read $body]
 close $body
 
+# write_sdc gives the derates of library cells in no fixed order (one
+# line for each corner's copy of a cell), so two builds of one database
+# could write different files. Each run of such lines is sorted, which
+# leaves what they set unchanged.
+proc agg_sort_cell_derates {text} {
+  set lines {}
+  set run {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_timing_derate .*\[get_lib_cells } $line]} {
+      lappend run $line
+      continue
+    }
+    lappend lines {*}[lsort $run] $line
+    set run {}
+  }
+  lappend lines {*}[lsort $run]
+  return [join $lines "\n"]
+}
+set constraints [agg_sort_cell_derates $constraints]
+
 set references {}
 foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $constraints] {
   dict set references $clock $pin
