@@ -156,9 +156,12 @@ G4     high      Grade settings in the shared platform or         Every grade se
                                                                                                                     fde3773 and 390f800, whose set-up writes the
                                                                                                                     block's platform files byte for byte as before.
                                                                                                                     ``signoff run signoff/agg.toml --release`` on run
-                                                                                                                    014's database at 390f800 gave SIGNOFF PASS, 31
-                                                                                                                    checks. Open: release 1.2's clean rebuild
-G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g105 build the
+                                                                                                                    014's database gave SIGNOFF PASS, 31 checks, at
+                                                                                                                    390f800 and at release 1.2's a50f316, where
+                                                                                                                    ``make -n`` in run 014's clone reads every stage as
+                                                                                                                    kept. Run g106 rebuilt the grade from a clean clone
+                                                                                                                    for release 1.2 (SIGNOFF PASS, ``rebuilt`` 10 of 10)
+G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g106 build the
                  re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       frozen RTL of 65a84e5
                                                                   locked testbench unchanged
 =====  ========  ===============================================  ================================================  ===================================================

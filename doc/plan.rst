@@ -769,6 +769,17 @@ reproduces the block within sign-off's ``record`` figures and not bit for bit. `
 compare-runs`` compares both the databases and the layout, netlists, parasitics and views by
 content. Runs A to J are scratch runs of the stage and are not in the run table.
 
+Runs g105 and g106 of the grade (``make compare-runs FLOW_VARIANT=g1100``) wrote equal databases
+through the tree and differed from global route on in 80 pin access points (of 17,373), with
+instances, terminals, nets, guides and wires equal (``scripts/compare_odb.py``). Their ECO
+databases differ in their bytes as well, in fields that the database API does not expose, while
+the signed-off DEF, netlist, GDS and SPEF and every view are equal. Two text files that OpenSTA's
+``write_sdc`` writes gave the SRAM library cells' derate lines, one for each corner's copy of a
+cell, in another order: the flow's ``1_synth.sdc``, an input of the floorplan stage, so that every
+stamp from the floorplan on differs although the databases do not, and both hand-off SDC files,
+which failed sign-off's ``rebuilt``. The hand-off script sorts those lines since d975fb6. The
+synthesis SDC is written by a stage that releases 1.1 and 1.2 both read, and is left as it is.
+
 9. Speed grade agg_1g1: timing budget
 =====================================
 
@@ -1041,4 +1052,5 @@ Run g105 (``runs/g105_routed.rst``), built with both changes, met that table bef
 route and lost 9.2 ps to routing, and the routed block's worst path moved to the egress
 select (+34.4 ps, 4.0 ps below global route). One ECO round inserted 188 hold buffers and
 sign-off read +34.5 ps setup at SS, +5.0 ps hold at FF and 1,409 hold buffers, with the layer
-RC within 4.6% and global route 3.5 ps from sign-off.
+RC within 4.6% and global route 3.5 ps from sign-off. Run g106, a clean clone built for release 1.2, repeated every
+sign-off figure, with the signed-off layout, netlist, parasitics and views equal to run g105's.

@@ -6,10 +6,141 @@
 Push aggregator releases
 ==================================
 
-Each release of ``agg_top`` is named by its commit. Release 1.1 replaces
-release 1.0, whose notes stay below as history.
+Each release of ``agg_top`` is named by its commit. Release 1.2 adds the
+1.1 GHz grade to release 1.1's block, and the notes of releases 1.1 and
+1.0 stay below as history.
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 hands ``agg_top`` to the NIC top in two grades, both
+**signed off**: the block at 1.0 GHz, unchanged from release 1.1, and
+the speed grade ``agg_1g1`` at 1.1 GHz (``clk`` at 0.909 ns, flow
+variant ``g1100``, doc/plan.rst section 9). It is commit a50f316.
+
+The grade's views and figures come from run g106
+(``runs/g106_release_rebuild.rst``), a fresh clone with an empty build
+folder, built by ``make signoff FLOW_VARIANT=g1100 NUM_CORES=8``. The
+clone was made at 390f800 and built from synthesis through the last ECO
+round there. Its hand-off SDC files then differed from the committed ones
+in the order of 18 derate lines alone, so ``rebuilt`` failed; a50f316
+sorts those lines (d975fb6) and holds both grades' SDC files written
+again by that script. a50f316 changes no input of a flow stage, and in
+the same clone at a50f316 ``make -n`` read every stage as kept and
+``make signoff FLOW_VARIANT=g1100 NUM_CORES=8`` built the views and gave
+**SIGNOFF PASS** with 31 checks, ``rebuilt`` against run g105's
+views among them, every own check and the hand-off check. ``signoff run
+signoff/agg_1g1.toml --release`` on the same database gave **SIGNOFF
+PASS** as well, 31 checks under the release bars. A clean
+clone of a50f316 itself has not been built from empty.
+
+The 1.0 GHz block's stage inputs at a50f316 equal release 1.1's: in run
+014's clone, built at 6177b1d, ``make -n`` at a50f316 reads every stage
+from synthesis to the last ECO round as kept. Its two SDC views were
+written again from run 014's database with the sorting script, with the
+same lines, and its Liberty models and scan chains rebuilt byte for
+byte. ``signoff run signoff/agg.toml --release`` on run 014's database at
+a50f316 gave **SIGNOFF PASS**, 31 checks under the release bars, ``rebuilt``
+10 of 10 and ``record`` among them. The repository holds
+no tag, so the release is named by its commit here and in the README.
+
+1.1 Views of the grade
+----------------------
+
+The grade's small views are in ``handoff/g1100``: run g105's, committed
+at 05ccd6e, with the SDC files written again from run g105's database at
+a50f316. Run g106 rebuilt each of them byte for byte. The large views are
+built by ``make handoff-views FLOW_VARIANT=g1100`` into
+``build/handoff_g1100``. GDS and SPEF carry the date they were written,
+so their SHA-256 below is run g106's own; their content equals run
+g105's. The LEF equals the block's.
+
+=============================  ================================================================
+View                           SHA-256 (run g106)
+=============================  ================================================================
+``agg_top.gds``                ba0c126036fafde965821a9cddc5ece0b02ad16452eceec965d48c95729051be
+``agg_top.v``                  6401ccdb37464211491ecb4d19f78e7b489d7d0d5f4c2855cec8e82fb519f870
+``agg_top_physical.v``         cf1bd93a9de7d65cdf34414fdee50dc75e9570061ac47d20a0f051b546f3f760
+``agg_top_slow.spef``          0e9e49926c8e969e4483047ec71f725fc6b8835bc96026e2b4f72915f1c7cabc
+``agg_top_fast.spef``          0e9e49926c8e969e4483047ec71f725fc6b8835bc96026e2b4f72915f1c7cabc
+``agg_top.lef``                f9551cc9204a8c4152841c14ac83fefc8a906875a2544b6685d1c2a4f870553c
+``agg_top_ss.lib``             e68735f407b15ebbf8ded6c92c5de99b0532675392763a89ea0cb4c16bafb889
+``agg_top_ss_early.lib``       865f94142e7f5923966fdaa06b8116ab08c65c54dc79e5a53d0dd85ff6b4fb5d
+``agg_top_tt.lib``             220b46ffb80f7bd99dd6e236125b5c027e29c399097efc24a070f926b05994e3
+``agg_top_tt_early.lib``       168ca0c9ef712635ef05b0cb07961ccdf10b8c556f125b013f56c0b830a815ef
+``agg_top_ff.lib``             bf327ecb7ed83148313818a0f5ef157bf99e63936cc02ff8f6b47f69f6a1981d
+``agg_top_ff_early.lib``       aaf28f187dd776dfd0b53914069a353c0d47b699c54d66a828b31eedb64a5a69
+``agg_func.sdc``               2869058b8a958280162dfb6eba4ee129339c71041db70fef173753864dd416dc
+``agg_shift.sdc``              f1d7caba719658cbdb9fe06ed81008584bc46deed2a6f29a6a1607e4b30dd1be
+``agg_top_scan_chains.txt``    3ba79f91d6e16e538172677f52a5da82da1e844dd2c93509b585b0aa645c2107
+=============================  ================================================================
+
+The Liberty models read back within 0.40 ps of the block's own timing at
+SS, TT and FF. The SRAMs have a typical view only, so every SRAM arc is
+an estimate. The integration notes for the grade are
+``doc/integration.rst`` section 9, and its RC, stage margin and cell
+tables are ``doc/g1100_rc_table.rst``, ``doc/g1100_stage_margins.rst``
+and ``doc/g1100_cell_list.rst``, generated from run g105, whose figures
+run g106 repeats.
+
+The block's views are release 1.1's (section 2.1) with the two SDC files
+in sorted order; their SHA-256 at a50f316 is
+``be222cdd9622bb79284ac61d49fd6fbc7563b5c8853d6eafc521792ebb9f50db`` (``agg_func.sdc``) and ``87a5bcba6ea9cd1b3012802b554e9acce8c09343716f6d4623b985ae4cfa527d`` (``agg_shift.sdc``).
+
+1.2 Changes since release 1.1
+-----------------------------
+
+============================  ==========================================================
+Change                        Effect
+============================  ==========================================================
+Speed grade ``agg_1g1``       Flow variant ``g1100`` (``flow/g1100``, constraints and
+                              sign-off configuration ``signoff/agg_1g1.toml``): the tree
+                              balanced between units, the select class's repeater tree,
+                              the grade's own layer RC and stage margin table, and a
+                              repair margin on the tracker-to-row-buffer paths.
+Hold buffers at an SRAM       ``make hold-buffers`` and the flow reports count every hold
+input                         buffer on a combinational cone that ends at an SRAM input
+                              pin. Release 1.1's block has none by that count.
+Generated tables by variant   ``make tables FLOW_VARIANT=g1100`` writes the grade's RC,
+                              stage margin and cell tables; the block's regenerate byte
+                              for byte.
+Sorted SDC views              The hand-off SDC's library-cell derate lines are sorted
+                              (d975fb6), so that a rebuild writes equal files.
+Flow items                    ``make -n`` builds nothing and runs no sign-off; two makes
+                              in one checkout build the platform once.
+============================  ==========================================================
+
+1.3 Margins that stay thin in the grade
+---------------------------------------
+
+The figures below pass and are the closest to their limits, from run
+g106, which repeats run g105 (the reset register's arrival is read from
+run g105's port skew report, on the same layout).
+
+================================  ==============  ========  ==============================================
+Figure                            Run g106        Limit     Note
+================================  ==============  ========  ==============================================
+setup at SS                       +34.5 ps        0         the egress ``select_last`` register from the
+                                                            replicator's ``issue_entry``
+hold at FF                        +5.0 ps         0         the ECO's hold margin
+worst pin slew                    276.6 ps        320 ps
+reset register's clock, SS        22.1 ps after   about 20  ``u_reset_core.metastable``, the latest port
+                                  the mean        ps        register; no reset flop copy was built (review
+                                                            row G2), and ``m_axis_tvalid`` meets with +67.3 ps
+================================  ==============  ========  ==============================================
+
+The workload runs ``clk`` at 0.910 ns, since the testbench's 1 ps
+resolution rounds the half period up, so the grade's power figure
+(81.44 mW) is about 0.1% low on its dynamic part.
+
+A rebuild is not guaranteed to give these databases byte for byte: the
+router's pin access stores access points in no fixed order (run g106's
+global route and detailed route databases differ from run g105's in 80
+access points), and the flow's synthesis SDC gives its derate lines in no
+fixed order, so a build can rerun stages that another would keep. Run
+g106's signed-off layout, netlist, parasitics and views equal run g105's.
+
+2. Release 1.1
 ==============
 
 Release 1.1 hands ``agg_top`` at 1.0 GHz to the NIC top, **signed off**.
@@ -23,7 +154,7 @@ equal those of run 013 (595453e), whose committed views run 014 rebuilt.
 The repository holds no tag, so the release is named by its commit here
 and in the README.
 
-1.1 Views
+2.1 Views
 ---------
 
 The small views in ``handoff/`` are run 013's, committed at b69cd72, and
@@ -58,7 +189,7 @@ an estimate. The integration notes are ``doc/integration.rst``, and the
 RC, stage margin and cell tables in ``doc/`` are generated from run 013,
 whose figures run 014 repeats.
 
-1.2 Changes since release 1.0
+2.2 Changes since release 1.0
 -----------------------------
 
 The table lists what changed in the block and its flow between release
@@ -86,7 +217,7 @@ Stage margin table            Placement +90 ps and the tree +35 ps, set from run
                               012 (b923192, e821c53); run 014 meets every figure.
 ============================  ==========================================================
 
-1.3 Margins that stay thin
+2.3 Margins that stay thin
 --------------------------
 
 The figures below pass and are the closest to their limits, from run 014.
@@ -110,16 +241,16 @@ access point for one register, which runs 013 and 014 did not (doc/plan.rst
 section 8.4). A rebuild that does can route differently and reproduces
 the block within sign-off's ``record`` figures.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands ``agg_top`` to the NIC top as the starting point for
 its integration, with the technology set-up, the cell list, the RC and
 margin tables and the block's views. The block is **not signed off**:
-the release carries the open items of section 2.4, and a later release
+the release carries the open items of section 3.4, and a later release
 replaces it once they are closed. Release 1.0 is commit 7cb3d05, which
 added these notes. The repository holds no tag for it, so the release is
 named by that commit.
@@ -132,7 +263,7 @@ input of those stages has changed up to commit 7cb3d05, so ``make
 signoff`` there runs the same stages on the same inputs. How far such a
 rebuild repeats the database is given in doc/plan.rst section 8.4.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``signoff run signoff/agg.toml`` on run 010's ECO database gave SIGNOFF
@@ -142,9 +273,9 @@ views committed, ``signoff run --record`` wrote run 010's figures to
 electrical open). ``signoff run --release`` on the same database then
 gave **SIGNOFF FAIL** with 28 checks passed, ``record`` and ``rebuilt``
 among them: under the release bars the three open checks fail. They are
-the items of section 2.4.
+the items of section 3.4.
 
-2.3 Views
+3.3 Views
 ---------
 
 The small views are committed in ``handoff/``, and sign-off's
@@ -183,7 +314,7 @@ and how to run it for another block), the cell list is
 margin table ``doc/stage_margins.rst``, each generated from run 010 by
 ``make tables``. The integration notes are ``doc/integration.rst``.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items below are open at the release, each in ``signoff/pending``

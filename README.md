@@ -20,15 +20,38 @@ The RTL is frozen at commit 65a84e5. The outline is fixed: die 154.008 x
 228.690 um (35,220 um2), core 149.688 x 224.370 um (1.50:1), 54.0% starting
 utilisation (doc/plan.rst, section 6.4).
 
-**Release 1.1 is commit 6177b1d, signed off: SIGNOFF PASS.** Run 014
+**Release 1.2 is commit a50f316, signed off: SIGNOFF PASS in both grades.**
+It hands over the block at 1.0 GHz, unchanged from release 1.1, and the
+speed grade `agg_1g1` at 1.1 GHz (`clk` at 0.909 ns, flow variant
+`g1100`, doc/plan.rst section 9). Run g106 (runs/g106_release_rebuild.rst)
+is a fresh clone made at commit 390f800 with an empty build folder, built
+from synthesis through the last ECO round by `make signoff
+FLOW_VARIANT=g1100 NUM_CORES=8` (2026-12-27 20:36 to 2026-12-28 00:45 UTC,
+stopped once in detailed route and started again with the same command).
+Its hand-off SDC files held the same lines as run g105's in another
+order, which failed `rebuilt`; commit d975fb6 sorts them, and a50f316
+holds both grades' SDC files written again by that script. a50f316
+changes no input of a flow stage: in the same clone `make -n` read every
+stage as kept there, and `make signoff FLOW_VARIANT=g1100 NUM_CORES=8`
+built the views and gave **SIGNOFF PASS** with 31 checks, `rebuilt`
+against the views committed from run g105 among them, 9 of 9 own checks
+and the hand-off check. `signoff run signoff/agg_1g1.toml --release` on
+the same database gave **SIGNOFF PASS** as well, 31 checks under the
+release bars. A clean clone of a50f316 itself has not been built from
+empty. For the 1.0 GHz block, `make -n`
+at a50f316 in run 014's clone reads every stage as kept, and `signoff
+run signoff/agg.toml --release` on run 014's database at a50f316 gave
+**SIGNOFF PASS**, 31 checks, `rebuilt` and `record` among them.
+doc/release.rst gives both grades' views and checksums. The repository holds no tags, so releases are named by
+commit.
+
+Release 1.1 is commit 6177b1d, signed off: SIGNOFF PASS. Run 014
 (runs/014_release_rebuild.rst) is one `make signoff NUM_CORES=8` from a
 clean clone of that commit, 05:42 to 10:43 UTC on 2026-12-27, with no file
 changed and no stage run by hand. It gave SIGNOFF PASS with 31 checks in
 both modes, `rebuilt` among them, every one of the project's own checks
 and the hand-off check. `signoff run --release` on the same database gave
 **SIGNOFF PASS** as well, 31 checks under the release bars.
-doc/release.rst gives the release's views and checksums. The repository
-holds no tags, so releases are named by commit.
 
 Run 014 repeated run 013 (commit 595453e, same stage inputs): the
 signed-off database, the routed DEF, netlists, GDS and SPEF, and every
@@ -50,39 +73,29 @@ margin table's global route figure allows for; port skew 41.9 ps against
 50, resting on the ECO's leaf copies because the tree stage does not
 repair branch-net slew; worst pin slew 291.7 ps against 320.
 
-The 1.1 GHz grade `agg_1g1` (flow variant `g1100`, doc/plan.rst section 9)
-is **signed off, but not yet released**. Run g105 (runs/g105_routed.rst) is
-`make signoff FLOW_VARIANT=g1100 NUM_CORES=8` at commit 19d05e3. Its stages
-from synthesis to global route were built from empty by the same command in
-a scratch build with the same stage inputs, which `make -n` read as kept.
-Before the ECO it met the grade's own stage margin table at every stage
-(+70.8, +36.6, +38.0 and +34.4 ps against 66, 31, 31 and 10). After one ECO
-round, setup is +34.5 ps at SS and hold +5.0 ps at FF, with 1,409 hold
-buffers and none at an SRAM input. Port skew is 22.1 ps against 45.45 with
-no ECO leaf copy, IR drop 1.385%, and 81.44 mW on the workload. The layer
-RC is within 4.6% of OpenRCX, and global route reads 3.5 ps above
-sign-off. `make signoff` gave SIGNOFF FAIL on `rebuilt` and `record` alone,
-since the grade then had no committed views and no record row. With the
-views committed (handoff/g1100, 05ccd6e), `signoff run signoff/agg_1g1.toml
---record` on the same database gave **SIGNOFF PASS** with 30 checks, and
-`signoff run --release` on run g105's database at commit 390f800 gave **SIGNOFF PASS** with
-31 checks under the release bars. Release 1.2 is not made yet: it needs a
-clean rebuild of its commit. A clean rebuild of 390f800 (run r12,
-`make signoff FLOW_VARIANT=g1100 NUM_CORES=8` in an empty build folder) was
-stopped in detailed route and has no sign-off result. Its synthesis,
-floorplan, placement and tree databases equal run g105's byte for byte,
-and its global route database differs only in 80 of 17,373 pin access
-points, with instances, nets and route guides equal (scripts/compare_odb.py;
-runs 013 and 014 differed in the same table, doc/plan.rst section 8.4).
+The 1.1 GHz grade's figures come from run g105 (runs/g105_routed.rst),
+`make signoff FLOW_VARIANT=g1100 NUM_CORES=8` at commit 19d05e3, and run
+g106 repeats every one of them: of the 104 figures in sign-off's report
+only the RTL simulation's run time differs, and the signed-off DEF,
+netlist, GDS, SPEF and every view are equal. Before the ECO it met the
+grade's own stage margin table at every stage (+70.8, +36.6, +38.0 and
++34.4 ps against 66, 31, 31 and 10). After one ECO round, setup is +34.5
+ps at SS and hold +5.0 ps at FF, with 1,409 hold buffers and none at an
+SRAM input. Port skew is 22.1 ps against 45.45 with no ECO leaf copy, IR
+drop 1.385%, and 81.44 mW on the workload. The layer RC is within 4.6%
+of OpenRCX, and global route reads 3.5 ps above sign-off. Run g106's
+global route, detailed route and ECO databases differ from run g105's in
+their bytes: in 80 pin access points through detailed route, and in the
+signed-off database only in fields that the database API does not show.
+Its stage stamps differ from run g105's from the floorplan on, since the
+flow's synthesis SDC gave the same SRAM derate lines in another order;
+that file is written by a stage that both releases read, so it is left
+as it is, and a build can rerun stages that another would keep.
 No reset flop copy was built near the egress edge, since a copy of the
 reset synchronizer's last stage breaks the crossing rule; the balanced
 tree alone gives `m_axis_tvalid` +67.3 ps at sign-off. The workload runs
 `clk` at 0.910 ns, since the testbench's 1 ps resolution rounds the half
-period up, so the grade's power is about 0.1% low on its dynamic part. The
-1.0 GHz block's stage inputs are unchanged by the grade's files: `make -n`
-against run 014's build reads every stage as kept at 390f800, and `signoff
-run signoff/agg.toml --release` on run 014's database at that commit gave
-SIGNOFF PASS with 31 checks, `rebuilt` and `record` among them.
+period up, so the grade's power is about 0.1% low on its dynamic part.
 
 A hold buffer counts as at an SRAM input when any combinational path from
 it reaches an SRAM input pin (`make hold-buffers`, an own check of `make
@@ -98,7 +111,7 @@ release 1.1.
 
 The table gives each target of the specification against the figure
 measured, with the run and commit that produced it, and in its last
-column the 1.1 GHz grade's figure from run g105, read by its `signoff run
+column the 1.1 GHz grade's figure from run g105, repeated by run g106 (release 1.2), read by its `signoff run
 --record` (SIGNOFF PASS) and its own checks on the grade's tables. Run 014's figures are
 from its own `make signoff` on the third ECO round's database (commit
 6177b1d), and every one of them equals run 013's.
@@ -171,7 +184,8 @@ with the report in `build/signoff/agg-NAME`; `FLOW_VARIANT=g1100` judges
 the 1.1 GHz grade with `signoff/agg_1g1.toml`, its report in
 `build/signoff/agg_1g1`); `make model` runs the Murphi models. `make
 compare-runs OTHER=path` compares this build's stage databases, layout,
-netlists, parasitics and views with another build's, and `make -n
+netlists, parasitics and views with another build's (the grade's with
+`FLOW_VARIANT=g1100`), and `make -n
 signoff` says which stages would run. `make tables RUN=name COMMIT=sha` writes `doc/rc_table.rst`,
 `doc/stage_margins.rst` and `doc/cell_list.rst` from that run's build folder
 (`TABLES_BUILD`, default `build`). The committed tables are from run 013,
