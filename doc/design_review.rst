@@ -160,8 +160,11 @@ G4     high      Grade settings in the shared platform or         Every grade se
                                                                                                                     390f800 and at release 1.2's a50f316, where
                                                                                                                     ``make -n`` in run 014's clone reads every stage as
                                                                                                                     kept. Run g106 rebuilt the grade from a clean clone
-                                                                                                                    for release 1.2 (SIGNOFF PASS, ``rebuilt`` 10 of 10)
-G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g106 build the
+                                                                                                                    for release 1.2 (SIGNOFF PASS, ``rebuilt`` 10 of 10),
+                                                                                                                    and run g107 from a clean clone of a50f316 itself
+                                                                                                                    (SIGNOFF PASS, ``rebuilt`` 10 of 10, ``--release``
+                                                                                                                    PASS), with every stamp equal to run g106's
+G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g107 build the
                  re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       frozen RTL of 65a84e5
                                                                   locked testbench unchanged
 =====  ========  ===============================================  ================================================  ===================================================

@@ -200,9 +200,9 @@ The grade ``agg_1g1`` is the same block, built from the same RTL, outline, pins,
 M7 reservation, closed with ``clk`` at 0.909 ns (flow variant ``g1100``). Sections 1 and 4 to 8
 hold for it as written. Its views are in ``handoff/g1100`` (``handoff/g1100/README.rst``), and
 its abstract is the block's ``handoff/agg_top.lef``. The figures below are from run g105's
-signed-off layout (commit 19d05e3, runs/g105_routed.rst), on OpenRCX parasitics. Run g106,
-release 1.2's rebuild (runs/g106_release_rebuild.rst), gave the same layout, parasitics and
-views.
+signed-off layout (commit 19d05e3, runs/g105_routed.rst), on OpenRCX parasitics. Runs g106
+and g107, release 1.2's rebuilds (runs/g106_release_rebuild.rst, runs/g107_release_clone.rst),
+gave the same layout, parasitics and views.
 
 9.1 Port timing
 ---------------

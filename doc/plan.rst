@@ -779,6 +779,9 @@ cell, in another order: the flow's ``1_synth.sdc``, an input of the floorplan st
 stamp from the floorplan on differs although the databases do not, and both hand-off SDC files,
 which failed sign-off's ``rebuilt``. The hand-off script sorts those lines since d975fb6. The
 synthesis SDC is written by a stage that releases 1.1 and 1.2 both read, and is left as it is.
+Run g107, a clean clone of a50f316 (``runs/g107_release_clone.rst``), had every stamp equal to
+run g106's; its databases equal run g106's through the tree and differ from global route on in
+166 pin access points, and its signed-off DEF, netlist, GDS, SPEF and views equal run g106's.
 
 9. Speed grade agg_1g1: timing budget
 =====================================
@@ -1053,4 +1056,5 @@ route and lost 9.2 ps to routing, and the routed block's worst path moved to the
 select (+34.4 ps, 4.0 ps below global route). One ECO round inserted 188 hold buffers and
 sign-off read +34.5 ps setup at SS, +5.0 ps hold at FF and 1,409 hold buffers, with the layer
 RC within 4.6% and global route 3.5 ps from sign-off. Run g106, a clean clone built for release 1.2, repeated every
-sign-off figure, with the signed-off layout, netlist, parasitics and views equal to run g105's.
+sign-off figure, with the signed-off layout, netlist, parasitics and views equal to run g105's, and run g107, a clean
+clone of release 1.2's commit a50f316, repeated them again.

@@ -31,8 +31,19 @@ the same clone at a50f316 ``make -n`` read every stage as kept and
 **SIGNOFF PASS** with 31 checks, ``rebuilt`` against run g105's
 views among them, every own check and the hand-off check. ``signoff run
 signoff/agg_1g1.toml --release`` on the same database gave **SIGNOFF
-PASS** as well, 31 checks under the release bars. A clean
-clone of a50f316 itself has not been built from empty.
+PASS** as well, 31 checks under the release bars.
+
+Run g107 (``runs/g107_release_clone.rst``) is a fresh clone of a50f316
+itself with an empty build folder. ``make flow-grt FLOW_VARIANT=g1100
+NUM_CORES=8`` and then ``make signoff FLOW_VARIANT=g1100 NUM_CORES=8``
+in the same clone built it from synthesis to sign-off on 2026-12-28,
+02:05 to 05:58 UTC, with no file changed and no stage run by hand. It
+gave **SIGNOFF PASS** with 31 checks, ``rebuilt`` 10 of 10 against the
+views committed here, ``record`` 21 of 21, every own check and the
+hand-off check, and ``signoff run signoff/agg_1g1.toml --release`` on its
+database gave **SIGNOFF PASS** with 31 checks. Its stage stamps equal
+run g106's, and its signed-off layout, netlists, parasitics and views
+equal run g106's and run g105's.
 
 The 1.0 GHz block's stage inputs at a50f316 equal release 1.1's: in run
 014's clone, built at 6177b1d, ``make -n`` at a50f316 reads every stage
@@ -49,11 +60,11 @@ no tag, so the release is named by its commit here and in the README.
 
 The grade's small views are in ``handoff/g1100``: run g105's, committed
 at 05ccd6e, with the SDC files written again from run g105's database at
-a50f316. Run g106 rebuilt each of them byte for byte. The large views are
+a50f316. Runs g106 and g107 rebuilt each of them byte for byte. The large views are
 built by ``make handoff-views FLOW_VARIANT=g1100`` into
 ``build/handoff_g1100``. GDS and SPEF carry the date they were written,
 so their SHA-256 below is run g106's own; their content equals run
-g105's. The LEF equals the block's.
+g105's and run g107's, whose own SHA-256 is in its record. The LEF equals the block's.
 
 =============================  ================================================================
 View                           SHA-256 (run g106)

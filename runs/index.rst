@@ -46,6 +46,8 @@ Runs of the 1.1 GHz grade (flow variant ``g1100``, ``clk`` at 0.909 ns)
 are listed below with the same columns, timed at 0.909 ns. Run g106 is a
 clean clone of 390f800, built there through the last ECO round and
 signed off at a50f316, whose stage inputs are the same (release 1.2).
+Run g107 is a clean clone of a50f316 itself, built from empty to
+sign-off and ``--release``.
 
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DRC    Area    Record
@@ -56,5 +58,6 @@ g103  2026-12-27  67371ca    global rt.  +38.0   0          +5.0    0         \-
 g104  2026-12-27  93f6ce6    sign-off    +20.8   0          +5.0    0         0      7,846   g104_routed.rst
 g105  2026-12-27  19d05e3    sign-off    +34.5   0          +5.0    0         0      7,847   g105_routed.rst
 g106  2026-12-28  a50f316    sign-off    +34.5   0          +5.0    0         0      7,847   g106_release_rebuild.rst
+g107  2026-12-28  a50f316    sign-off    +34.5   0          +5.0    0         0      7,847   g107_release_clone.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 

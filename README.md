@@ -37,8 +37,14 @@ built the views and gave **SIGNOFF PASS** with 31 checks, `rebuilt`
 against the views committed from run g105 among them, 9 of 9 own checks
 and the hand-off check. `signoff run signoff/agg_1g1.toml --release` on
 the same database gave **SIGNOFF PASS** as well, 31 checks under the
-release bars. A clean clone of a50f316 itself has not been built from
-empty. For the 1.0 GHz block, `make -n`
+release bars. Run g107 (runs/g107_release_clone.rst) is a fresh clone of
+a50f316 itself with an empty build folder, built by `make flow-grt` and
+then `make signoff FLOW_VARIANT=g1100 NUM_CORES=8` in the same clone
+(2026-12-28 02:05 to 05:58 UTC, two steps): SIGNOFF PASS with 31 checks, `rebuilt` 10 of 10 against the
+committed views, `record` 21 of 21, 9 of 9 own checks and the hand-off
+check, and `--release` PASS with 31 checks. Every stage stamp, every
+view (GDS and SPEF apart from their dates) and the signed-off layout,
+netlists and parasitics equal run g106's. For the 1.0 GHz block, `make -n`
 at a50f316 in run 014's clone reads every stage as kept, and `signoff
 run signoff/agg.toml --release` on run 014's database at a50f316 gave
 **SIGNOFF PASS**, 31 checks, `rebuilt` and `record` among them.
@@ -75,7 +81,7 @@ repair branch-net slew; worst pin slew 291.7 ps against 320.
 
 The 1.1 GHz grade's figures come from run g105 (runs/g105_routed.rst),
 `make signoff FLOW_VARIANT=g1100 NUM_CORES=8` at commit 19d05e3, and run
-g106 repeats every one of them: of the 104 figures in sign-off's report
+g106 and run g107, a clean clone of a50f316, repeat every one of them: of the 104 figures in sign-off's report
 only the RTL simulation's run time differs, and the signed-off DEF,
 netlist, GDS, SPEF and every view are equal. Before the ECO it met the
 grade's own stage margin table at every stage (+70.8, +36.6, +38.0 and
@@ -111,7 +117,7 @@ release 1.1.
 
 The table gives each target of the specification against the figure
 measured, with the run and commit that produced it, and in its last
-column the 1.1 GHz grade's figure from run g105, repeated by run g106 (release 1.2), read by its `signoff run
+column the 1.1 GHz grade's figure from run g105, repeated by runs g106 and g107 (release 1.2), read by its `signoff run
 --record` (SIGNOFF PASS) and its own checks on the grade's tables. Run 014's figures are
 from its own `make signoff` on the third ECO round's database (commit
 6177b1d), and every one of them equals run 013's.
