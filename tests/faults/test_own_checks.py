@@ -369,3 +369,18 @@ def test_restitch_port_name_guard(tmp_path):
     found, output = fails("restitch_guard", OPENROAD + [FAULTS / "restitch_port_name.tcl"],
                           "nets still carry a port's name", FAULT_ODB=PLACED_ODB)
     assert "guard passes on the placed database" in output, output[-3000:]
+
+
+# ------------------------------------------------------------------
+# Free space before a CI run (scripts/free_space.sh, called by .ci/run)
+# ------------------------------------------------------------------
+
+def test_free_space(tmp_path):
+    passes(["scripts/free_space.sh", tmp_path, "0"])
+    # 1,000,000,000 MB (1 EB) is more than any disk that this project runs on
+    fails("free_space", ["scripts/free_space.sh", tmp_path, "1000000000"], "MB needed")
+    fails("free_space", ["scripts/free_space.sh", tmp_path, "3GB"], "not a whole number")
+
+
+def test_free_space_missing_input(tmp_path):
+    fails("free_space", ["scripts/free_space.sh", tmp_path / "missing", "0"], "cannot read")

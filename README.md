@@ -184,7 +184,9 @@ placement with its checks (an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply fails it), the floorplan and
 scan check, `signoff run --early` on the placed database, and `make
 check-faults`, which shows each of the project's own checks failing on a bad
-input and on a missing one (`tests/faults`). `.ci/run` calls it. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
+input and on a missing one (`tests/faults`). `.ci/run` calls it, after
+`scripts/free_space.sh`, which stops when the disk has under 3,000 MB free
+(`CI_MIN_FREE_MB`): `make ci` writes about 0.8 GB under `build/`. `make signoff` rebuilds the block to GDS and runs the whole sign-off and
 the project's own checks (`FLOW_VARIANT=NAME` judges another flow variant,
 with the report in `build/signoff/agg-NAME`; `FLOW_VARIANT=g1100` judges
 the 1.1 GHz grade with `signoff/agg_1g1.toml`, its report in
