@@ -55,6 +55,15 @@ a50f316 gave **SIGNOFF PASS**, 31 checks under the release bars, ``rebuilt``
 10 of 10 and ``record`` among them. The repository holds
 no tag, so the release is named by its commit here and in the README.
 
+Commit 3ab54fa, after the release, changes ``.ci/run``, documents and
+tests only. At 3ab54fa (2026-12-28, 07:04 to 07:42 UTC), ``make signoff
+NUM_CORES=8`` in run 014's clone and ``make signoff FLOW_VARIANT=g1100
+NUM_CORES=8`` in run g107's clone kept every stage from synthesis to the
+last ECO round by its stamp. Each gave **SIGNOFF PASS** with 31 checks,
+``rebuilt`` 10 of 10 and ``record`` 21 of 21, 9 of 9 own checks and the
+hand-off check. ``signoff run --release`` on each database gave
+**SIGNOFF PASS** with 31 checks.
+
 1.1 Views of the grade
 ----------------------
 

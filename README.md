@@ -51,6 +51,15 @@ run signoff/agg.toml --release` on run 014's database at a50f316 gave
 doc/release.rst gives both grades' views and checksums. The repository holds no tags, so releases are named by
 commit.
 
+Commit 3ab54fa, after the release, changes CI, documents and tests only.
+At 3ab54fa, on 2026-12-28 from 07:04 to 07:42 UTC, `make signoff
+NUM_CORES=8` in run 014's clone and `make signoff FLOW_VARIANT=g1100
+NUM_CORES=8` in run g107's clone kept every stage from synthesis to the
+last ECO round by its stamp. Each gave **SIGNOFF PASS** with 31 checks,
+`rebuilt` 10 of 10 and `record` 21 of 21, 9 of 9 own checks and the
+hand-off check, and each `--release` gave **SIGNOFF PASS** with 31
+checks.
+
 Release 1.1 is commit 6177b1d, signed off: SIGNOFF PASS. Run 014
 (runs/014_release_rebuild.rst) is one `make signoff NUM_CORES=8` from a
 clean clone of that commit, 05:42 to 10:43 UTC on 2026-12-27, with no file
