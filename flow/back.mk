@@ -20,13 +20,13 @@ BACK_FROM   ?= flow-place
 # Stage inputs
 # ------------------------------------------------------------------
 
-BACK_COMMON  = $(AGG_ROOT)/flow/config.mk $(CONFIG_BACK_INPUTS) $(BACK_CONFIG) $(PLATFORM_FILES) \
+BACK_COMMON  = $(AGG_ROOT)/flow/config.mk $(GRADE_BACK_INPUTS) $(BACK_CONFIG) $(PLATFORM_FILES) \
                $(BACK_SCRIPTS)/back_figures.tcl
 CTS_INPUTS   = $(BACK_COMMON) $(FLOW_STAMPS)/place $(SDC_SOURCES) \
                $(BACK_SCRIPTS)/cts_pre.tcl $(BACK_SCRIPTS)/cts_post.tcl $(BACK_SCRIPTS)/scan_reorder.tcl \
                $(BACK_SCRIPTS)/clock_leaf_repair.tcl \
-               $(FLOW_PLATFORM)/vt_share.tcl $(METHOD_CTS_INPUTS)
-GRT_INPUTS   = $(BACK_COMMON) $(FLOW_STAMPS)/cts $(METHOD_GRT_INPUTS) \
+               $(FLOW_PLATFORM)/vt_share.tcl $(GRADE_CTS_INPUTS)
+GRT_INPUTS   = $(BACK_COMMON) $(FLOW_STAMPS)/cts $(GRADE_GRT_INPUTS) \
                $(BACK_SCRIPTS)/grt_pre.tcl $(BACK_SCRIPTS)/grt_post.tcl $(BACK_SCRIPTS)/clock_leaf_repair.tcl
 ROUTE_INPUTS = $(BACK_COMMON) $(FLOW_STAMPS)/grt $(BACK_SCRIPTS)/route_pre.tcl
 FINAL_INPUTS = $(BACK_COMMON) $(FLOW_STAMPS)/route $(BACK_SCRIPTS)/final_post.tcl

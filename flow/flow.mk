@@ -22,36 +22,28 @@ FLOW_SCRIPTS  = $(AGG_ROOT)/flow/scripts
 FLOW_PLATFORM = $(AGG_ROOT)/build/platform/asap7
 
 # Speed grade g1100 (clk at 0.909 ns) reads its own settings and SDC,
-# each over the shared ones, from flow/g1100 and constraints/g1100; its
-# ECO rounds are variants g1100_eco1, g1100_eco2 and g1100_eco. Every
-# other variant is the 1.0 GHz block, whose own settings and steps are in
-# flow/block.
+# each over the block's, from flow/g1100 and constraints/g1100; its ECO
+# rounds are variants g1100_eco1, g1100_eco2 and g1100_eco.
 ifneq ($(filter g1100 g1100_%,$(FLOW_VARIANT)),)
-FLOW_CONFIG        ?= $(AGG_ROOT)/flow/g1100/config.mk
-FLOW_BACK_CONFIG   ?= $(AGG_ROOT)/flow/g1100/config_back.mk
-SDC_SOURCES        ?= $(wildcard $(AGG_ROOT)/constraints/g1100/*.sdc) $(AGG_ROOT)/constraints/agg_common.sdc \
-                      $(AGG_ROOT)/constraints/agg_shift.sdc
-FLOW_SDC           ?= $(AGG_ROOT)/constraints/g1100/agg_func.sdc
-METHOD_CTS_INPUTS   = $(AGG_ROOT)/flow/g1100/cts_balance.tcl $(AGG_ROOT)/flow/g1100/class_margin.tcl
-METHOD_GRT_INPUTS   = $(AGG_ROOT)/flow/g1100/grt_pre.tcl $(AGG_ROOT)/flow/g1100/select_tree.tcl \
-                      $(AGG_ROOT)/flow/g1100/class_margin.tcl
+FLOW_CONFIG      ?= $(AGG_ROOT)/flow/g1100/config.mk
+FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/g1100/config_back.mk
+SDC_SOURCES      ?= $(wildcard $(AGG_ROOT)/constraints/g1100/*.sdc) $(AGG_ROOT)/constraints/agg_common.sdc \
+                    $(AGG_ROOT)/constraints/agg_shift.sdc
+FLOW_SDC         ?= $(AGG_ROOT)/constraints/g1100/agg_func.sdc
+GRADE_INPUTS      = $(FLOW_CONFIG)
+GRADE_BACK_INPUTS = $(FLOW_CONFIG) $(FLOW_BACK_CONFIG)
+GRADE_CTS_INPUTS  = $(AGG_ROOT)/flow/g1100/cts_balance.tcl $(AGG_ROOT)/flow/g1100/class_margin.tcl
+GRADE_GRT_INPUTS  = $(AGG_ROOT)/flow/g1100/grt_pre.tcl $(AGG_ROOT)/flow/g1100/select_tree.tcl \
+                    $(AGG_ROOT)/flow/g1100/class_margin.tcl
 # Layer parasitics calibrated on the grade's own routed run
 # (flow/g1100/layer_rc.tsv). The platform's config.mk names setRC.tcl, so
 # the grade's file goes on ORFS's command line.
-FLOW_RC            ?= $(FLOW_PLATFORM)/setRC_g1100.tcl
-GRADE_ORFS_ARGS     = SET_RC_TCL=$(FLOW_RC)
-else
-FLOW_CONFIG        ?= $(AGG_ROOT)/flow/block/config.mk
-FLOW_BACK_CONFIG   ?= $(AGG_ROOT)/flow/block/config_back.mk
-METHOD_PLACE_INPUTS = $(AGG_ROOT)/flow/block/global_place_post.tcl $(AGG_ROOT)/flow/block/spare_cells.tcl
-METHOD_CTS_INPUTS   = $(AGG_ROOT)/flow/g1100/cts_balance.tcl $(AGG_ROOT)/flow/g1100/class_margin.tcl
-METHOD_GRT_INPUTS   = $(AGG_ROOT)/flow/block/grt_pre.tcl $(AGG_ROOT)/flow/g1100/grt_pre.tcl \
-                      $(AGG_ROOT)/flow/g1100/select_tree.tcl $(AGG_ROOT)/flow/g1100/class_margin.tcl \
-                      $(AGG_ROOT)/flow/block/enable_tree.tcl
+FLOW_RC          ?= $(FLOW_PLATFORM)/setRC_g1100.tcl
+GRADE_ORFS_ARGS   = SET_RC_TCL=$(FLOW_RC)
 endif
-CONFIG_INPUTS       = $(FLOW_CONFIG)
-CONFIG_BACK_INPUTS  = $(FLOW_CONFIG) $(FLOW_BACK_CONFIG)
-FLOW_RC            ?= $(FLOW_PLATFORM)/setRC.tcl
+FLOW_CONFIG      ?= $(AGG_ROOT)/flow/config.mk
+FLOW_BACK_CONFIG ?= $(AGG_ROOT)/flow/config_back.mk
+FLOW_RC          ?= $(FLOW_PLATFORM)/setRC.tcl
 
 # ORFS runs from the project's root, where the SDC finds its shared part.
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -77,15 +69,15 @@ RTL_FILES       = $(sort $(wildcard $(AGG_ROOT)/rtl/*.sv))
 SDC_SOURCES    ?= $(wildcard $(AGG_ROOT)/constraints/*.sdc)
 PLATFORM_FILES  = $(FLOW_PLATFORM)/config.mk $(FLOW_RC) \
                   $(FLOW_PLATFORM)/openRoad/make_tracks.tcl $(FLOW_PLATFORM)/m7_reservation.tcl
-SYNTH_INPUTS    = $(AGG_ROOT)/flow/config.mk $(CONFIG_INPUTS) $(RTL_FILES) $(PLATFORM_FILES) \
+SYNTH_INPUTS    = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(RTL_FILES) $(PLATFORM_FILES) \
                   $(SDC_SOURCES) $(FLOW_EXTRA_INPUTS)
-FLOORPLAN_INPUTS = $(AGG_ROOT)/flow/config.mk $(CONFIG_INPUTS) $(PLATFORM_FILES) \
+FLOORPLAN_INPUTS = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(PLATFORM_FILES) \
                   $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
                   $(AGG_ROOT)/flow/floorplan.py \
                   $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
-PLACE_INPUTS    = $(AGG_ROOT)/flow/config.mk $(CONFIG_INPUTS) $(FLOW_STAMPS)/floorplan \
+PLACE_INPUTS    = $(AGG_ROOT)/flow/config.mk $(GRADE_INPUTS) $(FLOW_STAMPS)/floorplan \
                   $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/place_connect.tcl \
-                  $(FLOW_SCRIPTS)/place_repair.tcl $(METHOD_PLACE_INPUTS)
+                  $(FLOW_SCRIPTS)/place_repair.tcl
 
 # ------------------------------------------------------------------
 # Stages

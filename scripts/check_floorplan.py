@@ -44,7 +44,6 @@ REGION_LIMIT = {
 }
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 RESET_SYNCHRONIZERS = re.compile(r"^(u_reset_core|u_reset_tmo)[./]")
-SPARE_CELL = re.compile(r"^spare_\d{2}_")
 
 failures = []
 
@@ -414,12 +413,6 @@ if min(clk_lengths) > 0:
           f"scan: clk chains from {min(clk_lengths)} to {max(clk_lengths)} flops are not balanced")
 print(f"scan: {len(lengths)} chains, clk {min(clk_lengths)} to {max(clk_lengths)} flops, "
       f"tmo_clk {lengths.get(CLK_CHAINS, 0)}, synchronizer first stages {len(first_stages)}")
-
-# Spare cells are counted apart and judged by scripts/spare_cells.py.
-spares = [inst for inst in insts if SPARE_CELL.match(inst.getName())]
-spare_flops = [inst for inst in spares if inst.getMaster().getName().startswith("SDFH")]
-spare_stitched = sum(1 for inst in spare_flops if inst.getName() in on_chain)
-print(f"spares: {len(spares)} cells, {len(spare_flops)} scan flops, {spare_stitched} of them on a chain")
 
 # ------------------------------------------------------------------
 # Routing layers and the M7 reservation

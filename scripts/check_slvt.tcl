@@ -43,21 +43,5 @@ if {[catch {check_slvt_share $limit_percent} percent]} {
   puts "FAIL: $percent"
   exit 1
 }
-
-# Spare cells are logic cells too, and are named apart for the cell list.
-set spares 0
-set total 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-    continue
-  }
-  incr total
-  if {[regexp {^spare_\d\d_} [$inst getName]]} {
-    incr spares
-  }
-}
-puts "Spare cells: $spares of $total instances"
-
 puts [format "PASS: SLVT share %.1f%%, limit %s%%" $percent $limit_percent]
 exit 0

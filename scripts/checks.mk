@@ -21,10 +21,6 @@ CHECKS_SET_RC   = $(CHECKS_PLATFORM)/setRC$(if $(CHECKS_GRADE),_$(CHECKS_GRADE))
 CHECKS_LAYER_RC = flow/$(or $(CHECKS_GRADE),tech)/layer_rc.tsv
 CHECKS_MARGINS  = flow/$(if $(CHECKS_GRADE),$(CHECKS_GRADE)/)stage_margins.tsv
 
-# The 1.1 GHz grade places no spare cells, so spare_cells is skipped for
-# its variants and their own-check count stays as it was.
-CHECKS_SPARES   = $(if $(CHECKS_GRADE),,spare_cells)
-
 CHECKS_PLACED   = $(CHECKS_RESULTS)/3_place.odb
 CHECKS_FINAL    = $(CHECKS_RESULTS)/6_final.odb
 CHECKS_NETLIST  = $(CHECKS_RESULTS)/1_2_yosys.v
@@ -46,10 +42,6 @@ define own_check
 	  line=$$(grep -E 'PASS|FAIL' $$log | tail -n 1 || true); \
 	  [ -n "$$line" ] || line=$$(tail -n 1 $$log); \
 	  printf 'own-check %-18s %-4s %s\n' $(1) $$verdict "$$line"
-endef
-
-define own_check_skipped
-	@printf 'own-check %-18s %-4s %s\n' $(1) skip "$(2)"
 endef
 
 define own_checks_verdict
@@ -86,11 +78,6 @@ own-checks:
 	  --reservation $(CHECKS_PLATFORM)/m7_reservation.tcl)
 	$(call own_check,hold_buffers,$(CHECKS_OPENROAD) -python scripts/hold_buffers.py --odb $(CHECKS_FINAL) \
 	  --fail-at-sram --limit $(HOLD_BUFFER_BUDGET))
-ifeq ($(CHECKS_SPARES),spare_cells)
-	$(call own_check,spare_cells,$(CHECKS_OPENROAD) -python scripts/spare_cells.py check --odb $(CHECKS_FINAL))
-else
-	$(call own_check_skipped,spare_cells,no spare cells in variant $(CHECKS_VARIANT))
-endif
 	$(own_checks_verdict)
 
 # ------------------------------------------------------------------
@@ -107,11 +94,6 @@ own-checks-placed:
 	$(call own_check,floorplan,$(CHECKS_OPENROAD) -python scripts/check_floorplan.py --odb $(CHECKS_PLACED) \
 	  --config flow/config.mk --outline $(CHECKS_OBJECTS)/outline.mk \
 	  --reservation $(CHECKS_PLATFORM)/m7_reservation.tcl)
-ifeq ($(CHECKS_SPARES),spare_cells)
-	$(call own_check,spare_cells,$(CHECKS_OPENROAD) -python scripts/spare_cells.py check --odb $(CHECKS_PLACED))
-else
-	$(call own_check_skipped,spare_cells,no spare cells in variant $(CHECKS_VARIANT))
-endif
 	$(own_checks_verdict)
 
 # ------------------------------------------------------------------

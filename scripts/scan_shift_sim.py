@@ -19,7 +19,6 @@ CHAINS = 16
 SHIFT_PERIOD_NS = 5.0
 EXTRA_CYCLES = 200
 PASS_THROUGH = {"A": "Y"}
-SPARE_FLOP = re.compile(r"^spare_\d{2}_flop_\d+$")
 
 
 def cell_kind(cell):
@@ -238,16 +237,13 @@ def main():
             if seen != str(expected) and first_miss is None:
                 first_miss = f"cycle {cycle} gave {seen}, expected {expected}"
         checked = cycles - length
-        spares = sum(1 for flop in flops if SPARE_FLOP.match(flop))
         verdict = "ok" if first_miss is None else f"MISS at {first_miss}"
-        print(f"chain {chain:2d}  {length:4d} flops  {spares:3d} spare  {inversions:4d} inversions  "
-              f"{checked} bits  {verdict}")
+        print(f"chain {chain:2d}  {length:4d} flops  {inversions:4d} inversions  {checked} bits  {verdict}")
         misses += first_miss is not None
 
     if misses:
         fail(f"{misses} of {CHAINS} chains did not shift")
-    spares = sum(1 for name in scan_flops if SPARE_FLOP.match(name))
-    print(f"PASS: {CHAINS} chains, {stitched} scan flops ({spares} spare), pattern seen at every scan_out")
+    print(f"PASS: {CHAINS} chains, {stitched} scan flops, pattern seen at every scan_out")
 
 
 if __name__ == "__main__":

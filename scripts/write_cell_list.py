@@ -14,7 +14,6 @@ from doc_tables import (banner, fail, heading, make_command, paragraph, read_tex
                         run_commit, simple_table, title, variant_title, write)
 
 SHARE = re.compile(r"^SLVT share: (\d+) of (\d+) instances, (\d+\.\d)%, limit (\d+(?:\.\d+)?)%$")
-SPARES = re.compile(r"^Spare cells: (\d+) of (\d+) instances$")
 FLOW_EXTRA = re.compile(r"^FLOW_DONT_USE_ALL\s*=\s*\$\(sort \$\(FLOW_DONT_USE\)\s*(.*)\)\s*$", re.M)
 
 
@@ -28,24 +27,16 @@ def flow_extra_patterns(path):
 
 def slvt_share(path):
     figure = None
-    spares = None
     verdict = None
     for line in read_text(path, "slvt_share log").splitlines():
         match = SHARE.match(line.strip())
-        spare_match = SPARES.match(line.strip())
         if match:
             figure = match.groups()
-        elif spare_match:
-            spares = spare_match.groups()
         elif line.startswith(("PASS", "FAIL")):
             verdict = line.split(":")[0]
     if figure is None or verdict is None:
         fail(f"{path} gives no SLVT share and verdict")
-    if spares is None:
-        fail(f"{path} gives no count of spare cells (Spare cells: N of M instances)")
-    if spares[1] != figure[1]:
-        fail(f"{path} counts {spares[1]} instances with the spare cells and {figure[1]} in the SLVT share")
-    return figure, int(spares[0]), verdict
+    return figure, verdict
 
 
 def main():
@@ -75,7 +66,7 @@ def main():
     if stale:
         fail(f"{args.cell_list} maps out {' '.join(stale)}, which {run}'s don't-use list does not hold")
 
-    (slvt, total, percent, limit), spares, verdict = slvt_share(Path(args.checks) / "slvt_share.log")
+    (slvt, total, percent, limit), verdict = slvt_share(Path(args.checks) / "slvt_share.log")
 
     lines = banner(Path(args.output).name, "barred and restricted ASAP7 cells, generated")
     lines += title(variant_title(f"ASAP7 cell list, with the SLVT share of {run}", args.variant))
@@ -101,13 +92,10 @@ def main():
         "SLVT cells may make up at most 32% of the logic instances, taps, fill, decap and macros left out. "
         "The flow's ``check_slvt_share`` (``flow/tech/vt_share.tcl``) stops the clock tree, global route, final "
         "report and ECO steps when the share is over, and gives it as ``slvt_percent`` in each stage report. "
-        "The own check ``slvt_share`` (``scripts/check_slvt.tcl``) measures it on the final database, where the "
-        "spare cells (``spare_NN_*``) count among the logic instances. The figure "
+        "The own check ``slvt_share`` (``scripts/check_slvt.tcl``) measures it on the final database. The figure "
         f"of {run} is given below.")
     lines += simple_table(["Figure", "Value"], [
         ["SLVT instances", f"{int(slvt):,}"],
-        ["design instances", f"{int(total) - spares:,}"],
-        ["spare instances", f"{spares:,}"],
         ["logic instances", f"{int(total):,}"],
         ["share", f"{percent}%"],
         ["limit", f"{limit}%"],

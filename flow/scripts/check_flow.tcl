@@ -125,51 +125,5 @@ foreach net {VDD VSS} {
   }
 }
 
-# ------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------
-
-# Counted apart from the design's cells and not judged here, since
-# scripts/spare_cells.py holds them to their targets. A spare flop is on a
-# chain when its SI pin is driven, through buffers, by a scan flop or a
-# scan_in port.
-set spares 0
-set spare_flops 0
-set spare_stitched 0
-foreach inst [$block getInsts] {
-  if {![string match {spare_[0-9][0-9]_*} [$inst getName]]} {
-    continue
-  }
-  incr spares
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr spare_flops
-  set net [[$inst findITerm SI] getNet]
-  while {$net ne "NULL"} {
-    set from_port 0
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_in* [$bterm getName]]} {
-        set from_port 1
-      }
-    }
-    set source ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
-      }
-    }
-    if {$from_port || ($source ne "" && [string match SDFH* [[$source getMaster] getName]])} {
-      incr spare_stitched
-      break
-    }
-    if {$source eq "" || ![regexp {^(BUF|HB[1-4]|INV|CKINV)} [[$source getMaster] getName]]} {
-      break
-    }
-    set net [[$source findITerm A] getNet]
-  }
-}
-puts "spares: $spares cells, $spare_flops scan flops, $spare_stitched of them on a chain"
-
 puts "check_flow: [expr {[llength $failures] ? "FAIL" : "PASS"}], [llength $failures] failures"
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -361,31 +361,6 @@ def test_floorplan_missing_input(tmp_path):
 
 
 # ------------------------------------------------------------------
-# spare_cells, on the placed database
-# ------------------------------------------------------------------
-
-def spare_check(odb):
-    return OPENROAD + ["-python", "scripts/spare_cells.py", "check", "--odb", odb]
-
-
-def test_spare_cells(tmp_path):
-    passes(spare_check(PLACED_ODB))
-    code, output = run(OPENROAD + ["-python", FAULTS / "spare_cluster_incomplete.py", PLACED_ODB,
-                                   tmp_path / "incomplete.odb"])
-    assert code == 0, output[-3000:]
-    fails("spare_cells", spare_check(tmp_path / "incomplete.odb"),
-          "is incomplete, it has no xor2", "farther than 20 um from a complete cluster")
-
-
-def test_spare_cells_missing_input(tmp_path):
-    (tmp_path / "text.odb").write_text("not a database\n")
-    fails("spare_cells", spare_check(tmp_path / "none.odb"), "no database")
-    fails("spare_cells", spare_check(tmp_path / "text.odb"), "is not an OpenDB database")
-    fails("spare_cells", spare_check(build_odb(small_blocks.vt_block(2), tmp_path / "no_spares")),
-          "holds no spare cell")
-
-
-# ------------------------------------------------------------------
 # Restitch guard
 # ------------------------------------------------------------------
 
