@@ -6,8 +6,8 @@
 # XOR2 cell of every cluster within 40 um of the first design register,
 # twice the reach of the target. Those clusters are then incomplete, and
 # the register is more than 40 um from a complete one, so
-# scripts/spare_cells.py must fail on both counts.
-# Run: openroad -python -exit tests/faults/spare_cluster_incomplete.py IN.odb OUT.odb
+# flow/block/spare_cells.py must fail on both counts.
+# Run: openroad -python -exit flow/block/spare_cluster_incomplete.py IN.odb OUT.odb
 
 import math
 import re
