@@ -45,8 +45,11 @@ Both streams follow the AXI4-Stream rules. A beat transfers on a rising
 edge of ``clk`` at which both valid and ready are high. Once
 ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata``,
 ``m_axis_tlast``, ``m_axis_tdest`` and ``m_axis_tuser`` stable, until the
-beat is taken. ``s_axis_tready`` may fall and rise at any cycle, and the
-block never depends on ``s_axis_tvalid`` staying high.
+beat is taken. ``s_axis_tready`` is low only while ``rst_n`` is low and
+during the initialization sweep (7.1), while padding beats or a flush row
+are inserted (2.3, 3.5), and while a push or status header or a flush row
+waits for a row buffer entry (3.6). The block never depends on
+``s_axis_tvalid`` staying high.
 
 2. Ingress packets
 ==================
@@ -232,16 +235,15 @@ The row buffer has three entries. A push or status read header is accepted
 only when an entry is free, and the entry is assigned to that packet. A
 configuration write needs no entry. An entry is released as follows.
 
-================================  ==========================================================
-Entry holds                       Released
-================================  ==========================================================
-push that neither completes nor   once the push's outcome is known, a few cycles after its
-collides                          header
-row with at least one copy        on the edge after the last beat of its last copy
-row with an empty bitmap          once its eighth beat has been written into the entry
-flush row with no effect          once its outcome is known
-status reply                      on the edge after the reply beat is taken
-================================  ==========================================================
+============================================  ===============================================================
+Entry holds                                   Released
+============================================  ===============================================================
+push that neither completes nor collides      once the push's outcome is known, a few cycles after its header
+row or collision copy with at least one copy  on the edge after the last beat of its last copy
+row with an empty bitmap                      once its eighth beat has been written into the entry
+flush row with no effect                      once its outcome is known
+status reply                                  on the edge after the reply beat is taken
+============================================  ===============================================================
 
 The first copy of a row starts as soon as the row's egress header and first
 rounded beat are in its entry (cut-through), so a copy never waits for the
@@ -254,14 +256,17 @@ register stage. The port may take that header and one more beat before
 ``s_axis_tready`` falls, and it takes nothing more of the packet until an
 entry is free.
 
-An entry holding a row of S copies is held about 14 + 9S cycles from its
-header. With three entries the ingress accepts one beat every cycle when
-no more than two completed rows are waiting for, or being sent on, the
-egress, so the stream is sustained when consecutive completions are at
-least 9S cycles apart (S copies of nine beats each). Completions that come
-closer together, for example when every worker pushes the rows in the same
-key order so that a whole pass completes at once, stall the ingress until
-the egress has drained all but two rows. This is the intended behaviour,
+With the egress idle, an entry free and the data beats back to back, a
+row's first egress beat is offered 14 cycles after the header of the
+completing push is taken, so an entry holding a row of S copies is held
+14 + 9S cycles from that header, and a status reply is offered 10 cycles
+after its header. The ingress accepts one beat every cycle while a push or
+status header finds an entry free, which holds while no more than two
+entries are held under the table above. The stream is therefore sustained
+when consecutive completions are at least 9S cycles apart (S copies of
+nine beats each). Completions that come closer together, for example when
+every worker pushes the rows in the same key order so that a whole pass
+completes at once, stall the ingress until an entry is released. This is the intended behaviour,
 because the egress carries S times the ingress data. The sustained
 workload therefore uses the staggered order of 8.1, in which one row
 completes in every W pushes.
@@ -315,15 +320,16 @@ row. The copies of one row leave together, in ascending subscriber order.
 5.1 Configuration registers
 ---------------------------
 
-A configuration write sets the register given by its address field from its
-data field, as listed in the table below. It takes effect for every packet
+A configuration write sets the register given by its address field from
+the data bits in the Bits column of the table below, and other data bits
+are ignored. It takes effect for every packet
 after it in ingress order, flush rows included.
 
 =========  ==================  =======  =============  ==============================================
 Address    Register            Bits     Reset          Function
 =========  ==================  =======  =============  ==============================================
-0x00       worker count W      [6:0]    1              pushes that complete a round; a write of 0 is
-                                                       taken as 1, and of 65 or more as 64
+0x00       worker count W      [6:0]    1              pushes that complete a round; a value of 0 is
+                                                       taken as 1, and 65 to 127 as 64
 0x01       timeout limit L     [15:0]   1000           ticks (us) from a slot's last push to its
                                                        expiry; 0 disables timeouts
 0x02       subscriber bitmap   [63:0]   0              bitmap of the group in the header's group
@@ -419,8 +425,9 @@ block then behaves as after 7.1, and the first tick follows 7.2.
 ----------------------------
 
 With W workers and R live rows, the sustained rate of one beat per cycle is
-reached when worker ``w`` pushes, in its step ``s``, row ``(s - w) mod R``,
-and the workers' pushes are interleaved one push each in turn. Row ``r``
+reached when worker ``w`` pushes, from its step ``w`` on, in its step ``s``,
+row ``(s - w) mod R``, and the workers' pushes are interleaved one push
+each in turn. Row ``r``
 then receives its W pushes in W consecutive steps, and one row completes in
 every W pushes. With S subscribers in each group and S at most W, the egress
 needs 9S cycles for each completion, which is no more than the 9W cycles
