@@ -18,7 +18,8 @@ SIGNOFF PASS; for run 012, a clean clone, from sign-off after the ECO of
 b22f7c6, SIGNOFF PASS; for run 013, a clean clone of 595453e, from
 sign-off after its ECO, SIGNOFF PASS with its views committed; for run
 014, a clean clone of 6177b1d, from its own ``make signoff``, SIGNOFF
-PASS). Hold is the worst hold slack over the corners. Area is the standard-cell
+PASS; runs 015 and 016 built the spare-cell settings of 8c16290, which
+are not part of the build). Hold is the worst hold slack over the corners. Area is the standard-cell
 area in um2, macros left out. A dash marks a figure that the stage does
 not give.
 
@@ -40,6 +41,8 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 012   2026-12-26  b22f7c6    sign-off    +40.9   0          +3.1    0         0      7,842   012_clean_signoff.rst
 013   2026-12-27  595453e    sign-off    +14.9   0          +5.0    0         0      7,808   013_repeatable_flow.rst
 014   2026-12-27  6177b1d    sign-off    +14.9   0          +5.0    0         0      7,808   014_release_rebuild.rst
+015   2026-12-28  8c16290    global rt.  +38.6   0          +5.0    0         \-     \-      016_spare_cells.rst
+016   2026-12-28  8c16290    global rt.  +38.2   0          +5.0    0         \-     \-      016_spare_cells.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 
 Runs of the 1.1 GHz grade (flow variant ``g1100``, ``clk`` at 0.909 ns)
