@@ -163,7 +163,13 @@ G4     high      Grade settings in the shared platform or         Every grade se
                                                                                                                     for release 1.2 (SIGNOFF PASS, ``rebuilt`` 10 of 10),
                                                                                                                     and run g107 from a clean clone of a50f316 itself
                                                                                                                     (SIGNOFF PASS, ``rebuilt`` 10 of 10, ``--release``
-                                                                                                                    PASS), with every stamp equal to run g106's
+                                                                                                                    PASS), with every stamp equal to run g106's.
+                                                                                                                    Commit 8c16290 pointed the block at ``flow/block``
+                                                                                                                    and broke this rule (runs 015 and 016); e74cbe0
+                                                                                                                    restored release 1.2's stage inputs, and run 017, a
+                                                                                                                    clean clone of e74cbe0, rebuilt run 014's databases
+                                                                                                                    byte for byte through the clock tree, with run
+                                                                                                                    014's figures at global route
 G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g107 build the
                  re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       frozen RTL of 65a84e5
                                                                   locked testbench unchanged

@@ -55,14 +55,18 @@ a50f316 gave **SIGNOFF PASS**, 31 checks under the release bars, ``rebuilt``
 10 of 10 and ``record`` among them. The repository holds
 no tag, so the release is named by its commit here and in the README.
 
-Commit 3ab54fa, after the release, changes ``.ci/run``, documents and
-tests only. At 3ab54fa (2026-12-28, 07:04 to 07:42 UTC), ``make signoff
-NUM_CORES=8`` in run 014's clone and ``make signoff FLOW_VARIANT=g1100
-NUM_CORES=8`` in run g107's clone kept every stage from synthesis to the
-last ECO round by its stamp. Each gave **SIGNOFF PASS** with 31 checks,
-``rebuilt`` 10 of 10 and ``record`` 21 of 21, 9 of 9 own checks and the
-hand-off check. ``signoff run --release`` on each database gave
-**SIGNOFF PASS** with 31 checks.
+After the release, commit 3ab54fa changed ``.ci/run``, documents and
+tests only, and ``make signoff`` in run 014's and run g107's clones kept
+every stage there and gave **SIGNOFF PASS** (31 checks) in both grades,
+with ``--release`` PASS. Commit 8c16290 then pointed the 1.0 GHz block at
+the spare-cell settings of ``flow/block``, which were taken to global
+route only (``runs/016_spare_cells.rst``), and commit e74cbe0 returned
+every stage input to release 1.2's content: ``git diff a50f316`` at e74cbe0
+shows no file that a stage of either grade reads. Run 017, a clean clone
+of e74cbe0 (``runs/017_restore_clone.rst``), rebuilt run 014's databases
+byte for byte from synthesis through the clock tree, and ``make -n`` at
+the landing commit in its build reads those stages and global route as
+kept. Its detailed route and sign-off had not finished at that commit.
 
 1.1 Views of the grade
 ----------------------

@@ -51,14 +51,21 @@ run signoff/agg.toml --release` on run 014's database at a50f316 gave
 doc/release.rst gives both grades' views and checksums. The repository holds no tags, so releases are named by
 commit.
 
-Commit 3ab54fa, after the release, changes CI, documents and tests only.
-At 3ab54fa, on 2026-12-28 from 07:04 to 07:42 UTC, `make signoff
-NUM_CORES=8` in run 014's clone and `make signoff FLOW_VARIANT=g1100
-NUM_CORES=8` in run g107's clone kept every stage from synthesis to the
-last ECO round by its stamp. Each gave **SIGNOFF PASS** with 31 checks,
-`rebuilt` 10 of 10 and `record` 21 of 21, 9 of 9 own checks and the
-hand-off check, and each `--release` gave **SIGNOFF PASS** with 31
-checks.
+**The landed flow builds the signed-off block.** The 1.0 GHz block's
+stage inputs here equal release 1.2's, which are release 1.1's: since
+a50f316 the commits change CI, documents, tests, run records and
+`flow/block` only, and no make target or CI test reads `flow/block`.
+Commit 8c16290 had pointed the block at `flow/block` (spare cells, the
+grade's tree step, enable trees) and was taken to global route only
+(runs 015 and 016, runs/016_spare_cells.rst); e74cbe0 returned every stage
+input to release 1.2's content. Run 017 (runs/017_restore_clone.rst), a
+fresh clone of e74cbe0 with an empty build folder, rebuilt run 014's
+synthesis, floorplan, placement and clock tree databases byte for byte,
+and its global route gave run 014's figures (+38.5 ps at SS, +3.7 ps of
+hold at FF). Its `make signoff NUM_CORES=8` was still in detailed route
+at this commit, on a host slower than run 014's, so no sign-off of the
+landed commit's own build exists yet; the block's sign-off rests on
+release 1.1's runs and stage inputs equal to theirs.
 
 Release 1.1 is commit 6177b1d, signed off: SIGNOFF PASS. Run 014
 (runs/014_release_rebuild.rst) is one `make signoff NUM_CORES=8` from a
