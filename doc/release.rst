@@ -66,7 +66,9 @@ shows no file that a stage of either grade reads. Run 017, a clean clone
 of e74cbe0 (``runs/017_restore_clone.rst``), rebuilt run 014's databases
 byte for byte from synthesis through the clock tree, and ``make -n`` at
 the landing commit in its build reads those stages and global route as
-kept. Its detailed route and sign-off had not finished at that commit.
+kept. Its detailed route ended with 0 violations and a routed DEF equal
+to run 014's; its ECO rounds and sign-off had not finished at the
+landing commit.
 
 1.1 Views of the grade
 ----------------------

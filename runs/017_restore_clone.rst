@@ -62,30 +62,58 @@ violations, run 014's count.
 2. Run time
 ===========
 
-Detailed route started at 21:19 UTC. Its iterations left 17,549, 2,607,
-1,779, 73 and 11 violations, and the sixth had begun at 01:55 UTC, when
-the run was left to end with the machine's runs.
+Detailed route first started at 21:19 UTC on 2026-12-28 and was ended in
+its sixth iteration, at 11 violations, when the machine's runs stopped.
+The same ``make signoff NUM_CORES=8`` was started again in the same
+clone at 02:27 UTC on 2026-12-29: it kept synthesis to global route by
+their stamps and ran detailed route again from run 017's global route
+database, from 02:34 to 07:45 UTC. Its iterations left 17,549, 2,607,
+1,779, 73, 11, 10, 10 and 0 violations (the counts of the first five
+equal the first attempt's), in 5 h 13 min, peak 23.3 GB.
 
 ==================  ===========  ====================================
 Stage               Run 017      Notes
 ==================  ===========  ====================================
 synthesis to tree   42 min       run 014: 28 min
 global route        19 min       run 014: 10 min 45 s
-detailed route      unfinished   run 014: 2 h 42 min in all
+detailed route      5 h 13 min   run 014: 2 h 42 min in all
+final report        6 min        run 014: 5 min
+ECO, three rounds   unfinished   run 014: 54 min
 ==================  ===========  ====================================
 
-3. Sign-off
-===========
+3. Routed block
+===============
 
-Not reached at the landing commit: the run was in detailed route when
-the machine's runs ended (section 4). Run 014's sign-off on the same
-stage inputs stands (SIGNOFF PASS, 31 checks, and ``--release`` PASS).
+SHA-1 (first 20 hex digits), against run 014's record:
 
-4. At the landing commit
-========================
+===========================  ====================  ====================  =========
+File                         Run 014               Run 017               Verdict
+===========================  ====================  ====================  =========
+base/5_2_route.odb           26744e81bf961b3530d8  4edfe28f90c237bfecad  different
+base/6_1_fill.odb            8b4c0c1dcbe3a467625c  70d3558cc10237605811  different
+base/6_final.def             3fa6dcd1f86dd1227953  3fa6dcd1f86dd1227953  equal
+===========================  ====================  ====================  =========
 
-In a fresh clone of the landing commit with its ``build`` linked to run
-017's build folder, ``make -n signoff NUM_CORES=8`` printed::
+The routed DEF before the ECO equals run 014's, so the routed block is
+run 014's; the databases differ in their bytes as run 014's differed
+from run 013's (section 5). The final report (``6_final_agg.rpt``) gives
++14.8 ps of setup at SS and +218.5 ps at FF, no negative total, hold
+-12.7 ps at SS and -9.2 ps at FF before the ECO, SLVT 4.8%, and 0
+routing violations.
+
+4. Sign-off and the landing commit
+==================================
+
+Not reached at the landing commit: the run was in the first ECO round's
+extraction (``signoff run --only parasitics``) when the commit was
+made, so ``signoff run signoff/agg.toml --release`` on a database of run
+017 was not run, and the ECO databases and views were not compared with
+run 014's. Run 014's sign-off on the same stage inputs stands (SIGNOFF
+PASS, 31 checks, and ``--release`` PASS).
+
+In a fresh clone of commit 3a1e3e0 with its ``build`` linked to run 017's
+build folder, before detailed route had finished, ``make -n signoff
+NUM_CORES=8`` printed::
 
   synth: inputs unchanged, 1_synth_unscanned.odb kept
   floorplan: inputs unchanged, 2_floorplan.odb kept
@@ -94,10 +122,8 @@ In a fresh clone of the landing commit with its ``build`` linked to run
   grt: inputs unchanged, 5_1_grt.odb kept
   route: would run, inputs changed
 
-Detailed route had written no stamp yet, so it reads as to be run; every
-stage before it is kept at the landing commit. ``signoff run
-signoff/agg.toml --release`` on a database of run 017 was not run, since
-none existed past global route.
+Detailed route had then written no stamp; it has one now, and so does
+the final report.
 
 5. Not run or left open
 =======================
