@@ -67,8 +67,11 @@ of e74cbe0 (``runs/017_restore_clone.rst``), rebuilt run 014's databases
 byte for byte from synthesis through the clock tree, and ``make -n`` at
 the landing commit in its build reads those stages and global route as
 kept. Its detailed route ended with 0 violations and a routed DEF equal
-to run 014's; its ECO rounds and sign-off had not finished at the
-landing commit.
+to run 014's. Run 018, a clean clone of 2098b89
+(``runs/018_clean_clone.rst``), gave the same databases through the
+clock tree, the same global route figures and the same routed DEF. The
+ECO rounds and sign-off of neither run had finished at the landing
+commit.
 
 1.1 Views of the grade
 ----------------------

@@ -58,17 +58,20 @@ a50f316 the commits change CI, documents, tests, run records and
 Commit 8c16290 had pointed the block at `flow/block` (spare cells, the
 grade's tree step, enable trees) and was taken to global route only
 (runs 015 and 016, runs/016_spare_cells.rst); e74cbe0 returned every stage
-input to release 1.2's content. Run 017 (runs/017_restore_clone.rst), a
-fresh clone of e74cbe0 with an empty build folder, rebuilt run 014's
+input to release 1.2's content. Run 018 (runs/018_clean_clone.rst), a
+fresh clone of 2098b89 (whose stage inputs are this commit's) with an
+empty build folder, rebuilt run 014's
 synthesis, floorplan, placement and clock tree databases byte for byte,
-and its global route gave run 014's figures (+38.5 ps at SS, +3.7 ps of
-hold at FF). Its detailed route ended with 0 violations, and its routed DEF before
-the ECO equals run 014's (SHA-1 3fa6dcd1), with +14.8 ps of setup at SS
-in the final report. Its `make signoff NUM_CORES=8`, on a host slower
-than run 014's, was in the first ECO round at this commit, so no
-sign-off of the landed commit's own build exists yet: the block's
-sign-off rests on release 1.1's runs and stage inputs equal to theirs,
-and the ECO, sign-off and `--release` run of run 017 are open.
+gave run 014's figures at global route (+38.5 ps at SS, +3.7 ps of hold
+at FF), and routed with 0 violations to a DEF before the ECO equal to
+run 014's (SHA-1 3fa6dcd1), with +14.8 ps of setup at SS in the final
+report; run 017, a clean clone of e74cbe0, had given the same
+(runs/017_restore_clone.rst). One `make signoff NUM_CORES=8` takes
+about 9 h on the host these runs had, and neither run reached its ECO
+rounds' end, so no sign-off of the landed commit's own build exists
+yet: the block's sign-off rests on release 1.1's runs and stage inputs
+equal to theirs, and the ECO, sign-off and `--release` run of a clean
+build are open.
 
 Release 1.1 is commit 6177b1d, signed off: SIGNOFF PASS. Run 014
 (runs/014_release_rebuild.rst) is one `make signoff NUM_CORES=8` from a
