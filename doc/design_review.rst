@@ -171,8 +171,11 @@ G4     high      Grade settings in the shared platform or         Every grade se
                                                                                                                     byte for byte through the clock tree, with run
                                                                                                                     014's figures at global route and run 014's routed
                                                                                                                     DEF before the ECO; run 018, a clean clone of
-                                                                                                                    2098b89, gave the same (the ECO and sign-off of
-                                                                                                                    both open)
+                                                                                                                    2098b89 with the same stage inputs, gave the same
+                                                                                                                    and went on to SIGNOFF PASS (31 checks, ``rebuilt``
+                                                                                                                    10 of 10, ``record`` 21 of 21, ``--release`` PASS),
+                                                                                                                    with run 014's signed-off DEF, netlist, GDS and
+                                                                                                                    SPEF
 G5     medium    An RTL change signed off in both grades would    A grade-only change is a patch that the           No RTL change so far; runs g101 to g107 build the
                  re-release the 1.0 GHz block from other RTL.     ``g1100`` build applies to a copy, with the       frozen RTL of 65a84e5
                                                                   locked testbench unchanged

@@ -765,7 +765,11 @@ them. Runs 013 and 014 chose the same access point, and their ECO databases are 
 signed-off ``base_eco/6_final.odb`` (779b84ffd8b90c9a230e) among them, as are the routed DEF,
 netlists, GDS (apart from the dates it carries) and SPEF (apart from its date line) of every
 stage. A rebuild that makes the other choice for that register can route differently, and then
-reproduces the block within sign-off's ``record`` figures and not bit for bit. ``make
+reproduces the block within sign-off's ``record`` figures and not bit for bit. Run 018, a
+clean clone of 2098b89 (``runs/018_clean_clone.rst``), routed run 014's DEF and gave run 014's
+signed-off DEF, netlist, GDS and SPEF, while its three ECO databases differ from run 014's in
+their bytes, so clearing the patterns does not make the ECO databases repeat in every run;
+which fields differ was not found, since run 014's databases were not on that host. ``make
 compare-runs`` compares both the databases and the layout, netlists, parasitics and views by
 content. Runs A to J are scratch runs of the stage and are not in the run table.
 

@@ -67,11 +67,16 @@ of e74cbe0 (``runs/017_restore_clone.rst``), rebuilt run 014's databases
 byte for byte from synthesis through the clock tree, and ``make -n`` at
 the landing commit in its build reads those stages and global route as
 kept. Its detailed route ended with 0 violations and a routed DEF equal
-to run 014's. Run 018, a clean clone of 2098b89
-(``runs/018_clean_clone.rst``), gave the same databases through the
-clock tree, the same global route figures and the same routed DEF. The
-ECO rounds and sign-off of neither run had finished at the landing
-commit.
+to run 014's. Run 018, a clean clone of 2098b89, whose stage inputs are
+this commit's (``runs/018_clean_clone.rst``), built the block with one
+``make signoff NUM_CORES=8``, resumed once by the same command after the
+host's stop: **SIGNOFF PASS** with 31 checks, ``rebuilt`` 10 of 10 and
+``record`` 21 of 21 among them, 9 of 9 own checks, the hand-off check,
+and ``--release`` PASS. Its databases through the clock tree and its
+signed-off DEF, netlist, GDS and SPEF equal run 014's, as do the
+sign-off figures of run 014's record. ``make -n signoff NUM_CORES=8`` in a clone
+of the landing commit linked to its build folder reads every stage, the
+ECO rounds among them, as kept.
 
 1.1 Views of the grade
 ----------------------

@@ -21,7 +21,7 @@ sign-off after its ECO, SIGNOFF PASS with its views committed; for run
 PASS; runs 015 and 016 built the spare-cell settings of 8c16290, which
 are not part of the build; run 017, a clean clone of e74cbe0, from its final
 report before the ECO, whose rounds had not finished; run 018, a clean
-clone of 2098b89, the same). Hold is the worst hold slack over the corners. Area is the standard-cell
+clone of 2098b89, from its own ``make signoff``, SIGNOFF PASS). Hold is the worst hold slack over the corners. Area is the standard-cell
 area in um2, macros left out. A dash marks a figure that the stage does
 not give.
 
@@ -46,7 +46,7 @@ Run   Date        Commit     Stage       WNS     TNS        Hold    Overflow  DR
 015   2026-12-28  8c16290    global rt.  +38.6   0          +5.0    0         \-     \-      016_spare_cells.rst
 016   2026-12-28  8c16290    global rt.  +38.2   0          +5.0    0         \-     \-      016_spare_cells.rst
 017   2026-12-28  e74cbe0    final rpt.  +14.8   0          -12.7   0         0      \-      017_restore_clone.rst
-018   2026-12-29  2098b89    final rpt.  +14.8   0          -12.7   0         0      \-      018_clean_clone.rst
+018   2026-12-29  2098b89    sign-off    +14.9   0          +5.0    0         0      7,808   018_clean_clone.rst
 ====  ==========  =========  ==========  ======  =========  ======  ========  =====  ======  ============================
 
 Runs of the 1.1 GHz grade (flow variant ``g1100``, ``clk`` at 0.909 ns)

@@ -51,27 +51,31 @@ run signoff/agg.toml --release` on run 014's database at a50f316 gave
 doc/release.rst gives both grades' views and checksums. The repository holds no tags, so releases are named by
 commit.
 
-**The landed flow builds the signed-off block.** The 1.0 GHz block's
-stage inputs here equal release 1.2's, which are release 1.1's: since
-a50f316 the commits change CI, documents, tests, run records and
-`flow/block` only, and no make target or CI test reads `flow/block`.
-Commit 8c16290 had pointed the block at `flow/block` (spare cells, the
-grade's tree step, enable trees) and was taken to global route only
-(runs 015 and 016, runs/016_spare_cells.rst); e74cbe0 returned every stage
-input to release 1.2's content. Run 018 (runs/018_clean_clone.rst), a
-fresh clone of 2098b89 (whose stage inputs are this commit's) with an
-empty build folder, rebuilt run 014's
-synthesis, floorplan, placement and clock tree databases byte for byte,
-gave run 014's figures at global route (+38.5 ps at SS, +3.7 ps of hold
-at FF), and routed with 0 violations to a DEF before the ECO equal to
-run 014's (SHA-1 3fa6dcd1), with +14.8 ps of setup at SS in the final
-report; run 017, a clean clone of e74cbe0, had given the same
-(runs/017_restore_clone.rst). One `make signoff NUM_CORES=8` takes
-about 9 h on the host these runs had, and neither run reached its ECO
-rounds' end, so no sign-off of the landed commit's own build exists
-yet: the block's sign-off rests on release 1.1's runs and stage inputs
-equal to theirs, and the ECO, sign-off and `--release` run of a clean
-build are open.
+**The landed flow builds the signed-off block: SIGNOFF PASS from a
+clean clone.** The 1.0 GHz block's stage inputs here equal release
+1.2's, which are release 1.1's: since a50f316 the commits change CI,
+documents, tests, run records and `flow/block` only, and no make target
+or CI test reads `flow/block`. Commit 8c16290 had pointed the block at
+`flow/block` (spare cells, the grade's tree step, enable trees) and was
+taken to global route only (runs 015 and 016, runs/016_spare_cells.rst);
+e74cbe0 returned every stage input to release 1.2's content. Run 018
+(runs/018_clean_clone.rst) is a fresh clone of 2098b89, whose stage
+inputs are this commit's, built on an empty build folder by `make
+signoff NUM_CORES=8` with no file changed and no stage run by hand
+(2026-12-29, 09:16 to 16:05 and, after the host's stop, resumed by the
+same command from 16:42 to 19:28 UTC): **SIGNOFF PASS** with 31 checks,
+`rebuilt` 10 of 10 against the committed views, `record` 21 of 21, 9 of
+9 own checks and the hand-off check, and `signoff run signoff/agg.toml
+-D variant=base -D eco=base_eco --release` on its database gave
+**SIGNOFF PASS**, 31 checks. Its synthesis, floorplan, placement and
+clock tree databases equal run 014's byte for byte, and its signed-off
+DEF, netlist, GDS and SPEF equal run 014's, as do the sign-off figures
+that run 014's record gives (setup +14.9 ps at SS, hold +5.0 ps at FF,
+port skew 41.9 ps, IR drop 1.219%, 73.80 mW). In a fresh clone of
+this commit linked to run 018's build folder, `make -n signoff
+NUM_CORES=8` reads every stage, the three ECO rounds among them, as kept.
+One such build takes about 9.5 h at 8 threads on the Intel Xeon host of
+runs 017 and 018, and about 5 h on run 014's host.
 
 Release 1.1 is commit 6177b1d, signed off: SIGNOFF PASS. Run 014
 (runs/014_release_rebuild.rst) is one `make signoff NUM_CORES=8` from a
